@@ -1,0 +1,356 @@
+Salema-BRE interface
+====================
+
+This note gives what is seen at the ports and registers of ``bre_top``, and at
+the partition pins, fully enough to verify the block from. Data formats, the
+result record and the reset lengths are in the specification.
+
+
+Top ports
+---------
+
+All ports are synchronous to the rising edge of ``clk`` except the two reset
+pins. AXI4-Lite ports change and are sampled only on rising edges of
+``axil_clk``, which ``axil_phase`` marks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - west
+     - core clock, 943 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - core reset, active low, asynchronous
+   * - ``axil_rst_n``
+     - in
+     - 1
+     - west
+     - AXI4-Lite reset, active low, asynchronous
+   * - ``snap_valid``
+     - in
+     - 1
+     - west
+     - snapshot beat valid
+   * - ``snap_ready``
+     - out
+     - 1
+     - west
+     - snapshot beat ready
+   * - ``snap_last``
+     - in
+     - 1
+     - west
+     - last beat of a snapshot
+   * - ``snap_data``
+     - in
+     - 512
+     - west
+     - snapshot beat
+   * - ``s_axil_awvalid``, ``s_axil_awready``
+     - in, out
+     - 1
+     - west
+     - write address handshake
+   * - ``s_axil_awaddr``
+     - in
+     - 12
+     - west
+     - write byte address
+   * - ``s_axil_wvalid``, ``s_axil_wready``
+     - in, out
+     - 1
+     - west
+     - write data handshake
+   * - ``s_axil_wdata``, ``s_axil_wstrb``
+     - in
+     - 32, 4
+     - west
+     - write data and byte strobes
+   * - ``s_axil_bvalid``, ``s_axil_bready``
+     - out, in
+     - 1
+     - west
+     - write response handshake
+   * - ``s_axil_bresp``
+     - out
+     - 2
+     - west
+     - write response
+   * - ``s_axil_arvalid``, ``s_axil_arready``
+     - in, out
+     - 1
+     - west
+     - read address handshake
+   * - ``s_axil_araddr``
+     - in
+     - 12
+     - west
+     - read byte address
+   * - ``s_axil_rvalid``, ``s_axil_rready``
+     - out, in
+     - 1
+     - west
+     - read data handshake
+   * - ``s_axil_rdata``, ``s_axil_rresp``
+     - out
+     - 32, 2
+     - west
+     - read data and response
+   * - ``axil_phase``
+     - out
+     - 1
+     - west
+     - 1 in each ``clk`` cycle that ends on a rising edge of ``axil_clk``
+   * - ``test_mode``
+     - in
+     - 1
+     - west
+     - 0 in function, 1 in test
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - west
+     - scan chain inputs
+   * - ``res_valid``
+     - out
+     - 1
+     - east
+     - result beat valid
+   * - ``res_ready``
+     - in
+     - 1
+     - east
+     - result beat ready
+   * - ``res_last``
+     - out
+     - 1
+     - east
+     - last beat of a record
+   * - ``res_data``
+     - out
+     - 128
+     - east
+     - result beat
+   * - ``scan_out``
+     - out
+     - 8
+     - east
+     - scan chain outputs
+
+In function ``test_mode`` and ``scan_en`` are held at 0.
+
+Streams
+~~~~~~~
+
+``snap_*`` and ``res_*`` follow the usual valid/ready rules. A beat transfers in
+a cycle in which both valid and ready are 1. The block never makes
+``res_valid`` depend on ``res_ready``, and once it raises ``res_valid`` it
+holds it and ``res_data`` and ``res_last`` steady until the beat transfers.
+``snap_ready`` may change whatever ``snap_valid`` does, and the source may hold
+or drop a beat that was not taken.
+
+AXI4-Lite
+~~~~~~~~~
+
+The AXI4-Lite port follows the AXI4-Lite protocol on ``axil_clk``. An
+interconnect on ``clk`` samples and drives it in cycles in which
+``axil_phase`` is 1. The block takes one write and one read at a time:
+
+* ``awready`` and ``wready`` are 1 while the block has no write address or data
+  held and ``bvalid`` is 0. Address and data may come in either order or
+  together. The write takes effect in the cycle after both are held, and
+  ``bvalid`` rises in the same cycle.
+* ``arready`` is 1 while ``rvalid`` is 0. ``rvalid`` rises in the cycle after
+  the address is taken, with the register's value in that cycle.
+* A read and a write to one register that take effect in the same
+  ``axil_clk`` cycle: the read returns the value from before the write.
+* ``wstrb`` selects the bytes written. Writes to read-only registers are
+  ignored and answered OKAY.
+* An address outside the register map is answered DECERR (``2'b11``) on
+  reads and writes, with ``rdata`` 0.
+* Address bits ``[1:0]`` are ignored.
+
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4252_4501
+     - block identifier
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0x0000_0001
+     - ``[0]`` enable: 0 holds ``snap_ready`` at 0; ``[6:4]`` peak_margin (reserved in the base revision)
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0x0000_0001 while the core is in reset
+     - ``[0]`` core in reset; ``[1]`` partial streams misaligned since the last core reset;
+       ``[24:16]`` records held in the result ring (0 to 256)
+   * - 0x00C
+     - ``SNAPSHOTS``
+     - RO
+     - 0
+     - snapshots accepted, counting modulo 2^32
+   * - 0x010
+     - ``DISCARDS``
+     - RO
+     - 0
+     - snapshots discarded for a broken beat count, modulo 2^32
+   * - 0x014
+     - ``RECORDS``
+     - RO
+     - 0
+     - records sent on ``res_*``, modulo 2^32
+
+Unused bits read 0 and ignore writes. ``CONTROL`` is reset by ``axil_rst_n``.
+``STATUS`` bits 1 and 24:16 and the three counters belong to the core domain and
+are reset by ``rst_n``. ``SNAPSHOTS`` counts a snapshot when its fourth beat is
+accepted with ``snap_last``, ``DISCARDS`` when a snapshot is discarded and
+``RECORDS`` when the last beat of a record transfers.
+
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - AXI4-Lite read and write to one register in one cycle
+     - the read returns the old value, the write takes effect
+   * - snapshot beat with the snapshot ring full
+     - ``snap_ready`` is 0 and the beat waits
+   * - slot reuse
+     - a slot takes new beats only after the slices have read its previous
+       snapshot, and its new snapshot starts only after the slot's previous
+       record has left
+   * - start read and beat write on one slice's SRAMs in one cycle
+     - the read goes first and the write follows in the next cycle, so no beat
+       and no read is lost
+   * - result back-pressure
+     - records wait in the 256-entry result ring; when it is full, no snapshot
+       starts, and when the snapshot ring is full as well ``snap_ready`` falls
+   * - ``CONTROL.enable`` cleared while a snapshot is half accepted
+     - ``snap_ready`` falls, the beats taken so far are kept, and the snapshot
+       completes when enable returns
+   * - refined power write and record read on one search SRAM in one cycle
+     - the write goes first and the read follows, so the record waits a cycle
+
+
+Partition pins
+--------------
+
+The partitions take their reset synchronously from the top and are clocked by
+``clk`` only.
+
+``bre_slice``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - dir
+     - width
+     - description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - clock, synchronous reset active low
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - scan
+   * - ``slice_id``
+     - in
+     - 2
+     - slice position, tied in the top
+   * - ``wr_valid``, ``wr_slice``, ``wr_slot``, ``wr_data``
+     - in
+     - 1, 2, 8, 512
+     - beat bus
+   * - ``cmd_valid``, ``cmd_slot``
+     - in
+     - 1, 8
+     - start command
+   * - ``zoom_valid``, ``zoom_peak0_h``, ``zoom_peak0_v``, ``zoom_peak1_h``, ``zoom_peak1_v``
+     - in
+     - 1, 6, 6, 6, 6
+     - zoom starts
+   * - ``part_valid``, ``part_zoom``, ``part_beam``, ``part_re``, ``part_im``
+     - out
+     - 1, 1, 5, 24, 24
+     - partial sums, registered
+
+``bre_search``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - dir
+     - width
+     - description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - clock, synchronous reset active low
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - scan
+   * - ``cmd_valid``, ``cmd_slot``
+     - in
+     - 1, 8
+     - start command
+   * - ``partN_valid``, ``partN_zoom``, ``partN_beam``, ``partN_re``, ``partN_im`` (N = 0..3)
+     - in
+     - 1, 1, 5, 24, 24
+     - partial sums of slice N
+   * - ``zoom_valid``, ``zoom_peak0_h``, ``zoom_peak0_v``, ``zoom_peak1_h``, ``zoom_peak1_v``
+     - out
+     - 1, 6, 6, 6, 6
+     - zoom starts, registered
+   * - ``res_valid``, ``res_ready``, ``res_last``, ``res_data``
+     - out, in, out, out
+     - 1, 1, 1, 128
+     - result beats, registered
+   * - ``cfg_peak_margin``
+     - in
+     - 3
+     - peak-rule margin (reserved in the base revision)
+   * - ``part_error``
+     - out
+     - 1
+     - partial streams disagree in this cycle, registered
+
+Partition outputs are driven from registers, and partition inputs go to
+registers after little logic, so that the top's channels can hold the
+repeater flops.

@@ -1,0 +1,459 @@
+Salema-BRE specification
+========================
+
+The beam-refinement engine (BRE) takes sounding-reference channel snapshots of a
+64-port antenna array, finds the two strongest of 32 coarse beams and measures a
+4 x 4 grid of quarter-beams around each. It sits in a 6:1 strip between the
+fronthaul engine (north) and the uplink equalizer (south). Snapshots and the
+AXI4-Lite port enter on the west edge and results leave on the east edge.
+
+The block has three levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - SRAMs
+   * - antenna-group slice
+     - ``bre_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 4 each
+   * - beam search
+     - ``bre_search``
+     - ``u_search``
+     - 4
+   * - top
+     - ``bre_top``
+     - (the block)
+     - none of its own
+
+Every SRAM is a 256 x 128 single-port macro behind the wrapper
+``bre_sram_256x128``. Clock gates, the clock divider and the reset synchronizers
+are behind ``bre_clock_gate``, ``bre_clock_div2`` and ``bre_reset_sync``.
+
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - mode
+   * - ``clk``
+     - port ``clk``
+     - 943 ps (1.06 GHz)
+     - ``func``
+   * - ``axil_clk``
+     - ``clk`` divided by 2 in ``bre_clock_div2``
+     - 1886 ps
+     - ``func``
+   * - ``scan_clk``
+     - port ``clk``
+     - 10 ns
+     - ``shift``
+
+``axil_clk`` is ``clk`` through a clock gate that is enabled in every other
+cycle, so both clocks come from one tree and every path between them is an
+ordinary synchronous path. In ``shift`` mode ``scan_en`` and ``test_mode`` are
+1, every clock gate is open, the divider passes ``clk`` straight through and
+the reset synchronizers are bypassed.
+
+
+Data formats
+------------
+
+Snapshot
+~~~~~~~~
+
+A snapshot holds 64 ports, numbered p = 32 pol + 8 row + col with pol in 0..1,
+row in 0..3 and col in 0..7. Each port is a complex sample of 16-bit signed I
+and Q (two's complement, full scale -32768 to 32767).
+
+A snapshot is sent as four 512-bit beats. Beat k carries ports 16k to 16k + 15,
+and port 16k + j sits in bits ``[32j+31:32j]`` of the beat, I in the low half
+and Q in the high half. Beat k is written only into slice k, so slice k holds
+polarization k / 2 and rows 2 (k mod 2) and 2 (k mod 2) + 1.
+
+Inside slice k, local port i (0..15) is row 2 (k mod 2) + i / 8 and column
+i mod 8. SRAM m of the slice holds local ports 4m to 4m + 3, that is bits
+``[128m+127:128m]`` of the beat, at the snapshot's slot address.
+
+Beams and phases
+~~~~~~~~~~~~~~~~
+
+Phases are counted in units of 1/64 turn, modulo 64. A beam is a pair (H, V):
+H is the phase step from one column to the next and V the step from one row to
+the next. The beam's phase at port (row, col) is
+
+    phi = (row * V + col * H) mod 64
+
+Coarse beam b (0..31) has v = b / 8 and h = b mod 8, with H = 8h and V = 16v.
+
+Twiddle
+~~~~~~~
+
+The twiddle of phase phi is ``exp(-j 2 pi phi / 64)`` at 16-bit signed full
+scale:
+
+    tw_re(phi) = round(32767 * cos(2 pi phi / 64))
+
+    tw_im(phi) = round(-32767 * sin(2 pi phi / 64))
+
+where round takes the nearest integer (no value of the table lies halfway).
+The table has 64 entries and is a constant of the design.
+
+Products and partial sums
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For sample x = (xi, xq) and twiddle t = (tr, ti) the complex product is kept
+in full:
+
+    prod_re = xi * tr - xq * ti
+
+    prod_im = xi * ti + xq * tr
+
+A lane accumulates the 16 products of its slice's ports for one beam in a
+36-bit signed accumulator. The sum cannot overflow: each product component is
+below 2^31 in magnitude, so the sum of 16 is below 2^35.
+
+The partial sum of the beam is the accumulator with the 12 low bits dropped,
+bits ``[35:12]`` as 24-bit signed values ``part_re`` and ``part_im``. The base
+revision truncates (rounds toward minus infinity). The rounding revision
+rounds to nearest, ties to even, in the same register stage. Its result still
+fits in 24 bits, because the largest partial magnitude is below 5.94e6.
+
+Power
+~~~~~
+
+The search adds the two slices of each polarization (slices 0 and 1 for
+polarization 0, slices 2 and 3 for polarization 1) to 25-bit signed sums and
+drops their 9 low bits (rounding toward minus infinity) to 16-bit signed
+values ``s_re`` and ``s_im``. The power of a beam is
+
+    P = s_re0^2 + s_im0^2 + s_re1^2 + s_im1^2
+
+kept as a 31-bit unsigned value. P cannot reach 2^31 for any input.
+
+The refined power reported in a result is P with its 15 low bits dropped,
+``P[30:15]``, a 16-bit unsigned value.
+
+Peak search and ties
+~~~~~~~~~~~~~~~~~~~~
+
+The 32 coarse powers of a snapshot are ranked by P, largest first. Of equal
+powers the lower beam index ranks higher. The first two of the ranking are
+peak 0 and peak 1, so the two peaks are always different beams.
+
+Zoom grid
+~~~~~~~~~
+
+For a peak at coarse beam b = 8v + h, the zoom start is
+
+    H0 = (8h - 3) mod 64
+
+    V0 = (16v - 6) mod 64
+
+and the grid step is 2 in H and 4 in V, a quarter of a coarse beam in each
+direction. The offsets of the grid are therefore -3/8, -1/8, +1/8 and +3/8 of
+a coarse beam in each direction.
+
+Refined beam j (0..31) belongs to peak j / 16. With q = j mod 16 its phase
+steps are
+
+    H = (H0 + 2 (q mod 4)) mod 64
+
+    V = (V0 + 4 (q / 4)) mod 64
+
+so q / 4 selects the row offset (-3/8 to +3/8) and q mod 4 the column offset.
+
+Result record
+~~~~~~~~~~~~~
+
+Each snapshot gives one record of five 128-bit beats on ``res_data``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - bits
+     - content
+   * - 0 (header)
+     - ``[4:0]``
+     - beam of peak 0
+   * -
+     - ``[12:8]``
+     - beam of peak 1
+   * -
+     - ``[16]``
+     - peak-rule flag (0 in the base revision)
+   * -
+     - ``[31:24]``
+     - slot of the snapshot
+   * -
+     - other bits
+     - 0
+   * - 1 to 4
+     - ``[16n+15:16n]``, n = 0..7
+     - refined power of beam j = 8 (beat - 1) + n
+
+``res_last`` is 1 on beat 4 only. Records leave in the order in which their
+snapshots were accepted.
+
+Peak-rule revision
+~~~~~~~~~~~~~~~~~~
+
+In the peak-rule revision the second region is dropped when peak 1 is adjacent
+to peak 0 or weaker than peak 0 by more than 3 dB times ``cfg_peak_margin``.
+Adjacent means that v and h each differ by at most 1, counted cyclically (mod 4
+for v, mod 8 for h). A dropped region reports refined powers 16 to 31 as 0 and
+sets the flag. In the base revision the field is stored and not used, and the
+flag is always 0. The flag's whole path is kept in the base (see Late changes).
+
+
+Operation
+---------
+
+Snapshot input
+~~~~~~~~~~~~~~
+
+The top accepts beats on ``snap_*`` (valid/ready) and counts them. A snapshot
+is four beats, the fourth carrying ``snap_last``. Each accepted beat k goes to
+slice k at the snapshot's slot in a 256-entry ring. The beat after one with
+``snap_last`` always goes to slice 0.
+
+A snapshot that breaks the count is discarded: no start command and no record
+is made for it, its slot is used again by the next snapshot, and the discard
+counter counts it. Two cases exist:
+
+* ``snap_last`` on beat 0, 1 or 2: the snapshot ends there and is discarded.
+* Beat 3 without ``snap_last``: the snapshot is discarded, and every further
+  beat up to and including the next one with ``snap_last`` is accepted and
+  dropped.
+
+So after a core reset in mid-snapshot the block loses at most the broken
+snapshot and aligns again at the next snapshot boundary.
+
+A slot stays in use from its first beat until the slices have read it. A beat
+that finds the ring full waits (``snap_ready`` is 0) and is not lost.
+
+Beat distribution
+~~~~~~~~~~~~~~~~~
+
+The top broadcasts each beat on one 512-bit bus with its slot and the target
+slice (``wr_slice``). The bus has the same number of pipeline stages to every
+slice. A slice takes the beat whose ``wr_slice`` equals its ``slice_id`` into a
+one-beat write holding register and writes it into its four SRAMs at the slot.
+An SRAM read has priority over the write, and a delayed write goes in the next
+cycle. That cycle is always free, because beats to one slice are at least four
+cycles apart and so are the slice's reads of one SRAM.
+
+Start command
+~~~~~~~~~~~~~
+
+The sequencer in the top starts a snapshot when all of the following hold:
+
+* its last beat has left every write holding register,
+* its result slot (equal to its snapshot slot) is free, that is, the record
+  that last used the slot has left on ``res_*``,
+* no earlier start command is still waiting in the slices (a start is taken
+  as begun once the first coarse partial of that snapshot reaches the search).
+
+The start command (``cmd_valid``, ``cmd_slot``) reaches all four slices and the
+search in the same cycle. A slot of the snapshot ring is freed when the first
+coarse partial of its snapshot reaches the search, because by then the slices
+have read it into their operand registers.
+
+Slice
+~~~~~
+
+A slice holds one command waiting behind the snapshot that it is working on.
+For each snapshot it reads the slot into a 512-bit operand register and walks
+its 16 ports once per round of 16 cycles. Each of its L lanes is a complex MAC
+fed by its own phase-accumulator twiddle generator. In round r lane l works on
+beam r L + l, and all lanes use the same port in the same cycle, so one operand
+select serves them all. The coarse phase covers beams 0 to 31 and the zoom
+phase refined beams 0 to 31, each in R = ceil(32 / L) rounds, so each phase
+takes N = 16 R cycles of products.
+
+At the end of a round the lanes' partial sums go out on the single ``part_*``
+port one per cycle, lane 0 first. ``part_zoom`` tells coarse from refined
+partials and ``part_beam`` gives the beam index. Partials of a snapshot leave
+in increasing beam order, coarse first.
+
+The zoom phase starts when ``zoom_valid`` arrives. In the last round of the
+zoom phase the operand register takes the next snapshot a quarter at a time:
+SRAM m is read in the cycle after the round's last use of local port
+4m + 3. The next coarse phase then starts in the cycle after the last zoom
+product, so snapshots run back to back. A slice with no waiting command stops
+after its zoom phase and reads all four SRAMs at once when the next command
+arrives.
+
+Beam search
+~~~~~~~~~~~
+
+The search takes the partials of the four slices, which arrive in the same
+cycle, forms the powers and keeps the two strongest coarse beams as the powers
+arrive. After the last coarse power it sends the zoom starts of both peaks
+(``zoom_valid`` for one cycle) to all four slices, which receive them in the
+same cycle. It forms the 32 refined powers, writes them into its four SRAMs
+(8 powers to an SRAM word) at the result slot, and writes the header into a
+256 x 11 register file (two beam indices and the flag). A record is ready once
+its last SRAM word is written. The output stage sends ready records in order
+and holds ``res_valid`` and ``res_data`` steady until ``res_ready``.
+
+When the four partial streams disagree in valid, zoom or beam index in any
+cycle, the search raises ``part_error`` for that cycle, and the top keeps a
+sticky status bit.
+
+
+Period and turnaround
+---------------------
+
+The turnaround T is counted from the cycle in which a slice's last coarse
+partial (beam 31) is in its ``part_*`` output register (cycle 0) to the cycle
+in which its first zoom product is registered. It must not exceed 18 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - register
+     - cycle
+   * - slice partial output register
+     - ``part_*`` port
+     - 0
+   * - top repeater flop
+     - channel
+     - 1
+   * - search input register
+     -
+     - 2
+   * - polarization sum
+     -
+     - 3
+   * - squares, two stages
+     -
+     - 5
+   * - power sum
+     -
+     - 6
+   * - top-two update
+     -
+     - 7
+   * - zoom start
+     -
+     - 8
+   * - search output register
+     - ``zoom_*`` port
+     - 9
+   * - top repeater flop
+     - channel
+     - 10
+   * - slice zoom input register
+     -
+     - 11
+   * - phase accumulator
+     -
+     - 12
+   * - twiddle table
+     -
+     - 13
+   * - multiplier, two stages
+     - first zoom product
+     - 15
+
+The repeater flops on the partial and zoom buses are parameters of the top
+(``PART_STAGES`` and ``ZOOM_STAGES``, 0 or 1 each), so T is 13 to 15.
+
+With L lanes the last coarse products finish in cycle P and the accumulator
+takes P + 1. The last round holds E = 32 - L (R - 1) beams (2 at L = 2 and at
+L = 3), and beam 31 waits for the single ``part_*`` port until P + 1 + E. A
+snapshot therefore takes
+
+    period = 2N + E + T cycles
+
+which is 514 + T at L = 2 (T must not exceed 16 there) and 354 + T at L = 3.
+The requirement is one snapshot per 530 cycles with snapshots back to back.
+
+
+Resets
+------
+
+Both reset pins are active low and asynchronous to ``clk``. Each passes through
+its own ``bre_reset_sync``, two plain flip-flops on ``clk`` without
+asynchronous clear, so that both assertion and release reach the logic
+synchronously. No register in the block has an asynchronous reset.
+
+Core reset (``rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~
+
+The synchronized core reset travels through a reset pipeline of flops in the
+top to the partitions, which register it once more. Every core register that
+holds state (valid bits, counters, pointers, state machines) is reset, and the
+top's own core logic taps the pipeline so that it leaves reset in the same
+cycle as the partitions. A core reset alone:
+
+* empties the snapshot ring, the slices, the search and the result ring, so
+  snapshots and records in flight are lost,
+* sets the snapshot, discard and record counters to 0,
+* holds ``snap_ready`` and ``res_valid`` at 0,
+* leaves the AXI4-Lite registers and ``axil_phase`` running.
+
+AXI4-Lite reset (``axil_rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An AXI4-Lite reset alone returns the AXI4-Lite registers to their reset values
+and holds ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
+``s_axil_bvalid`` and ``s_axil_rvalid`` at 0. The core keeps running, but it
+sees ``CONTROL`` at its reset value while the reset lasts.
+
+Divider
+~~~~~~~
+
+The divider runs while either domain is out of reset, so a reset of one domain
+never stretches or shortens the other's clock. While both domains are in reset
+the gate is held open (``axil_clk`` equals ``clk``), so the AXI4-Lite
+registers see edges and take their synchronous reset. The run condition comes
+from the ``clk``-domain synchronizers of both reset pins. The AXI4-Lite domain
+leaves reset only after the divider has divided for at least one ``axil_clk``
+cycle.
+
+``axil_phase`` is 1 in each ``clk`` cycle that ends on a rising edge of
+``axil_clk``: every other cycle while the divider runs, and every cycle while
+it is held open.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A reset pin must stay low for at least 4 ``clk`` cycles. Two cycles let the
+synchronizer take the level for certain; two more give the AXI4-Lite
+registers, which see an edge only every other cycle, one ``axil_clk`` edge
+inside the pulse. The reset pipeline needs no extra length, since every
+register along it takes the reset in its turn and nothing upstream is running.
+
+After the pin rises, ``snap_ready`` may rise at the earliest 6 ``clk`` cycles
+later (synchronizer, reset pipeline and partition register) and the AXI4-Lite
+port accepts an access at the earliest 6 cycles later. Transfers offered in
+the meantime wait.
+
+
+Late changes
+------------
+
+Both revisions are designed in now.
+
+* Peak rule: the field ``CONTROL.peak_margin`` and the partition pins
+  ``cfg_peak_margin[2:0]`` exist in the base and are unused there. The flag's
+  whole path is kept: the flag column of the header register file (256 flops
+  and its read bit), the top's pipeline flops for bit 16 of ``res_data`` and a
+  kept tie cell at its source, so the revision only rewires that source.
+* Rounding: the rounding stage is the slice's partial output register. That
+  stage holds only the lane select and the wire from the accumulator and must
+  keep at least 400 ps of setup slack at the slow corner in every placed run,
+  because round to nearest, ties to even on both components needs about 350 ps
+  and about 180 cells.
