@@ -457,3 +457,18 @@ Both revisions are designed in now.
   keep at least 400 ps of setup slack at the slow corner in every placed run,
   because round to nearest, ties to even on both components needs about 350 ps
   and about 180 cells.
+
+
+Power
+-----
+
+Partitions have M1 and M2 rails and M4 and M5 straps, and their M5 straps are
+the block power pins. The top joins those pins with M6 and M7 straps and
+carries an M8 and M9 mesh fed at the bump pitch. The static drop limit of 3% per
+rail is shared out as 1% inside a partition and 2% in the top, because the
+drops of the levels add. Power for the drop counts 3 mW for each active SRAM.
+
+The top's drop analysis must carry the partitions' current. Each partition's
+signed-off power, with 3 mW for each of its SRAMs, is applied as current at its
+M5 power pins, and the total load of the top run must equal the sum of the
+top's own power and every partition's power.
