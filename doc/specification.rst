@@ -208,11 +208,20 @@ Peak-rule revision
 ~~~~~~~~~~~~~~~~~~
 
 In the peak-rule revision the second region is dropped when peak 1 is adjacent
-to peak 0 or weaker than peak 0 by more than 3 dB times ``cfg_peak_margin``.
-Adjacent means that v and h each differ by at most 1, counted cyclically (mod 4
-for v, mod 8 for h). A dropped region reports refined powers 16 to 31 as 0 and
-sets the flag. In the base revision the field is stored and not used, and the
-flag is always 0. The flag's whole path is kept in the base (see Late changes).
+to peak 0 or weaker than peak 0 by more than 3k dB, where k is
+``cfg_peak_margin`` (0 to 7). Adjacent means that v and h each differ by at
+most 1, counted cyclically (mod 4 for v, mod 8 for h), so beams 0, 7, 24 and 31
+are all adjacent to one another. Weaker is decided on the 31-bit coarse powers,
+with each 3 dB counted as a factor of 2: the region is dropped when
+
+    P(peak 1) * 2^k < P(peak 0)
+
+Note that at k = 0 every peak 1 of lower power is dropped, and a peak 1 of equal
+power is kept unless it is adjacent. A dropped region reports refined powers 16
+to 31 as 0 and sets the flag. The header still gives the beam of peak 1, and
+refined powers 0 to 15 are unchanged. In the base revision the field is stored
+and not used, and the flag is always 0. The flag's whole path is kept in the
+base (see Late changes).
 
 
 Operation
