@@ -171,12 +171,22 @@ The AXI4-Lite port follows the AXI4-Lite protocol on ``axil_clk``. An
 interconnect on ``clk`` samples and drives it in cycles in which
 ``axil_phase`` is 1. The block takes one write and one read at a time:
 
-* ``awready`` and ``wready`` are 1 while the block has no write address or data
-  held and ``bvalid`` is 0. Address and data may come in either order or
-  together. The write takes effect in the cycle after both are held, and
-  ``bvalid`` rises in the same cycle.
-* ``arready`` is 1 while ``rvalid`` is 0. ``rvalid`` rises in the cycle after
-  the address is taken, with the register's value in that cycle.
+* ``awready`` is 1 while no write address is held and ``bvalid`` is 0, and
+  ``wready`` is 1 while no write data is held and ``bvalid`` is 0. Address
+  and data may come in either order or together. The write takes effect at
+  the first ``axil_clk`` edge after both have been taken, so the new value and
+  ``bvalid`` appear one ``axil_clk`` cycle after the later handshake.
+  ``awready`` and ``wready`` rise again with the edge at which the response is
+  taken, so with ``bready`` held at 1 a write completes every 3 ``axil_clk``
+  cycles.
+* ``arready`` is 1 while ``rvalid`` is 0. ``rvalid`` rises with the edge at
+  which the address is taken, and ``rdata`` holds the value that the register
+  had in the cycle of that handshake. ``arready`` rises again with the edge at
+  which the data is taken, so with ``rready`` held at 1 a read completes every
+  2 ``axil_clk`` cycles.
+* All ready outputs are 0 while the AXI4-Lite domain is in reset. The cycle in
+  which they rise after a reset is given in the specification (Resets,
+  Minimum lengths).
 * A read and a write to one register that take effect in the same
   ``axil_clk`` cycle: the read returns the value from before the write.
 * ``wstrb`` selects the bytes written. Writes to read-only registers are
@@ -350,6 +360,13 @@ The partitions take their reset synchronously from the top and are clocked by
      - out
      - 1
      - partial streams disagree in this cycle, registered
+
+The search relies on two rules of the top. Start commands carry consecutive
+slots modulo 256, so its record queue is a count and a head slot. Its inputs
+are taken from the second cycle after ``rst_n`` rises at its pin, because it
+registers the reset once. ``part_error`` compares zoom and beam only while
+``part0_valid`` is 1, since idle values are undefined, and compares valid in
+every cycle.
 
 Partition outputs are driven from registers, and partition inputs go to
 registers after little logic, so that the top's channels can hold the
