@@ -1,0 +1,64 @@
+LEVEL ?= bre_slice
+LEVELS := bre_slice bre_search bre_top
+THREADS ?= 4
+PARAMS ?=
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+LIB_CACHE := build/lib
+BUILD_DIR := build/$(LEVEL)
+STAGE := bash flow/stage.sh
+
+export TMPDIR := /tmp
+
+.DEFAULT_GOAL := synth
+
+-include flow/pnr.mk
+
+# KIT LIBERTY
+SYNTH_LIB_FILES := $(foreach vt,LVT RVT,\
+  $(foreach group,AO_$(vt)_SS_nldm_211120 INVBUF_$(vt)_SS_nldm_220122 OA_$(vt)_SS_nldm_211120 SIMPLE_$(vt)_SS_nldm_211120,\
+    $(LIB_CACHE)/asap7sc7p5t_$(group).lib))
+
+$(LIB_CACHE)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(LIB_CACHE)
+	gunzip -c $< > $@.tmp && mv $@.tmp $@
+
+# SYNTHESIS
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(LEVEL).json)
+
+.PHONY: synth FORCE
+synth: $(BUILD_DIR)/synth.v
+
+$(BUILD_DIR)/synth.v: FORCE $(SYNTH_LIB_FILES)
+	@mkdir -p $(BUILD_DIR)
+	$(STAGE) $(BUILD_DIR)/synth.key $@ "$(LEVEL) $(PARAMS)" $(RTL_FILES) flow/synth.tcl designs/$(LEVEL).json -- \
+	  env LEVEL=$(LEVEL) OUT_DIR=$(BUILD_DIR) KIT_DIR=$(LIB_CACHE) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    THREADS=$(THREADS) PARAMS="$(PARAMS)" RTL_FILES="$(RTL_FILES)" \
+	    yosys -q -l $(BUILD_DIR)/synth.log -c flow/synth.tcl
+
+FORCE:
+
+# SIGN-OFF
+.PHONY: early ci signoff
+
+early:
+	$(MAKE) synth LEVEL=bre_search
+	$(MAKE) synth LEVEL=bre_top
+	$(MAKE) place LEVEL=bre_slice
+	signoff run signoff/bre_slice.toml --early build/bre_slice/placed.odb -j $(THREADS)
+	signoff run signoff/bre_search.toml --early build/bre_search/synth.v -j $(THREADS)
+	signoff run signoff/bre_top.toml --early build/bre_top/synth.v -j $(THREADS)
+
+ci:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench -j $(THREADS) --out build/signoff-ci/$$level || exit 1; \
+	done
+	python3 -m pytest -q tests/
+	$(MAKE) early
+	$(MAKE) check_floorplan LEVEL=bre_slice
+
+# Partitions first, since the top reads their views and their own runs.
+signoff:
+	for level in $(LEVELS); do \
+	  $(MAKE) final LEVEL=$$level && \
+	  signoff run signoff/$$level.toml -j $(THREADS) || exit 1; \
+	done

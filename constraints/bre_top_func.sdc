@@ -1,0 +1,76 @@
+source constraints/queries.tcl
+
+# CLOCKS
+create_clock -name clk -period 943 [find_ports clk]
+# axil_clk is clk passed by the divider's gate in every other cycle, so it
+# rises with clk edge 1, falls with edge 2 and rises again with edge 5. It is
+# created on the gate output after the enable register, where the tree
+# builder can trace it.
+create_generated_clock -name axil_clk -source [find_ports clk] -edges {1 2 5} \
+    [find_pins u_clock_div.u_gate.u_icg/GCLK]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Scan shift is off in function.
+set_case_analysis 0 [find_ports scan_en]
+# test_mode is 0 in function, so the reset synchronizers are in the path and
+# the divider divides.
+set_case_analysis 0 [find_ports test_mode]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# BOUNDARY
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set axil_outside [at_mean_arrival axil_clk]
+
+# SNAPSHOT STREAM
+set snapshot_inputs [find_ports {snap_valid snap_last snap_data*}]
+set_input_delay {*}$outside -max 425 $snapshot_inputs
+set_input_delay {*}$outside -min 0 $snapshot_inputs
+set_output_delay {*}$outside -max 425 [find_ports snap_ready]
+set_output_delay {*}$outside -min 0 [find_ports snap_ready]
+
+# RESULT STREAM
+set result_outputs [find_ports {res_valid res_last res_data*}]
+set_output_delay {*}$outside -max 380 $result_outputs
+set_output_delay {*}$outside -min 0 $result_outputs
+set_input_delay {*}$outside -max 380 [find_ports res_ready]
+set_input_delay {*}$outside -min 0 [find_ports res_ready]
+
+# AXI4-LITE
+set axil_inputs [find_ports -filter "direction == input" s_axil_*]
+set axil_outputs [find_ports -filter "direction == output" s_axil_*]
+set_input_delay {*}$axil_outside -max 850 $axil_inputs
+set_input_delay {*}$axil_outside -min 0 $axil_inputs
+set_output_delay {*}$axil_outside -max 850 $axil_outputs
+set_output_delay {*}$axil_outside -min 0 $axil_outputs
+set_output_delay {*}$outside -max 425 [find_ports axil_phase]
+set_output_delay {*}$outside -min 0 [find_ports axil_phase]
+
+# SCAN PORTS
+set_input_delay {*}$outside -max 425 [find_ports scan_in*]
+set_input_delay {*}$outside -min 0 [find_ports scan_in*]
+set_output_delay {*}$outside -max 380 [find_ports scan_out*]
+set_output_delay {*}$outside -min 0 [find_ports scan_out*]
+
+# RESETS
+set reset_pins [find_ports {rst_n axil_rst_n}]
+set_input_delay -clock clk 0 $reset_pins
+# Both reset pins are asynchronous and reach only the first stage of their
+# synchronizers. The bound keeps a pin edge within one clk period of that
+# stage, so the 4-cycle minimum reset length still holds there.
+set_max_delay 943 -ignore_clock_latency -from $reset_pins
+# No hold check applies to an asynchronous pin.
+set_false_path -hold -from $reset_pins

@@ -1,0 +1,90 @@
+include = "signoff/bre_top.limits.toml"
+design = "designs/bre_top.json"
+
+[files]
+synth = "build/bre_top/synth.v"
+odb = "build/bre_top/final.odb"
+gds = "build/bre_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bre_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bre_top_shift.sdc"]
+
+[[timing.port]]
+name = "snap_ready"
+modes = ["func"]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "res_ready"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "axil_phase"
+modes = ["func"]
+output_ns = [0.0, 0.425]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.425]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.380]
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "bre_slice"
+lef = "build/bre_slice/bre_slice.lef"
+gds = "build/bre_slice/final.gds"
+lib = { slow = "build/bre_slice/bre_slice_slow.lib", typical = "build/bre_slice/bre_slice_typical.lib", fast = "build/bre_slice/bre_slice_fast.lib" }
+
+[[macro]]
+name = "bre_search"
+lef = "build/bre_search/bre_search.lef"
+gds = "build/bre_search/final.gds"
+lib = { slow = "build/bre_search/bre_search_slow.lib", typical = "build/bre_search/bre_search_typical.lib", fast = "build/bre_search/bre_search_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops and the chains are stitched during placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each taken by a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the synchronizers in test, and the tester drives both pins on scan_clk"
