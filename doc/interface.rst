@@ -222,7 +222,7 @@ Registers
      - RO
      - 0x0000_0001 while the core is in reset
      - ``[0]`` core in reset; ``[1]`` partial streams misaligned since the last core reset;
-       ``[24:16]`` records held in the result ring (0 to 256)
+       ``[24:16]`` snapshots started whose record has not yet left on ``res_*`` (0 to 256)
    * - 0x00C
      - ``SNAPSHOTS``
      - RO
@@ -257,7 +257,8 @@ Where requests meet
    * - AXI4-Lite read and write to one register in one cycle
      - the read returns the old value, the write takes effect
    * - snapshot beat with the snapshot ring full
-     - ``snap_ready`` is 0 and the beat waits
+     - the beat waits in the input buffer, which takes up to two beats before
+       ``snap_ready`` falls, and none is lost
    * - slot reuse
      - a slot takes new beats only after the slices have read its previous
        snapshot, and its new snapshot starts only after the slot's previous

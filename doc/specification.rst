@@ -439,16 +439,54 @@ it is held open.
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-A reset pin must stay low for at least 4 ``clk`` cycles. Two cycles let the
-synchronizer take the level for certain; two more give the AXI4-Lite
-registers, which see an edge only every other cycle, one ``axil_clk`` edge
-inside the pulse. The reset pipeline needs no extra length, since every
-register along it takes the reset in its turn and nothing upstream is running.
+A reset pin must stay low for at least 3 ``clk`` cycles. An edge that meets
+the pin within its setup or hold window may take either level, so a 3-cycle
+pulse is sampled low at two consecutive edges or more. That is enough for both
+domains:
 
-After the pin rises, ``snap_ready`` may rise at the earliest 6 ``clk`` cycles
-later (synchronizer, reset pipeline and partition register) and the AXI4-Lite
-port accepts an access at the earliest 6 cycles later. Transfers offered in
-the meantime wait.
+* the core needs one low sample, since every register of the reset pipeline
+  takes the level in turn and every core register, partitions included, is
+  reset at a single edge,
+* the AXI4-Lite reset register samples the synchronizer only on ``axil_clk``
+  edges, and the divider never skips two ``clk`` edges in a row, so two
+  consecutive low samples always include one ``axil_clk`` edge.
+
+Latencies are counted in rising ``clk`` edges after the pin changes, edge 1
+being the first. Edge 1 samples the pin at the earliest, and edge 2 at the
+latest when edge 1 falls inside the window. The ranges below cover both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - edges after the pin rises
+   * - ``snap_ready`` rises (core reset, ``CONTROL.enable`` at 1)
+     - 6 to 7
+   * - ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` rise
+       (AXI4-Lite reset alone)
+     - 5 to 7
+   * - the same, with the core also in reset (both pins released together, or
+       ``axil_rst_n`` released while ``rst_n`` is held)
+     - 5 to 6
+
+Apart from the sampling edge the core latency is fixed. Edges 1 and 2 pass the
+synchronizer, edges 3 and 4 the two reset pipeline stages, and edge 5 the
+partition input register and the matching register of the top. At edge 6
+every core register leaves reset in the same cycle, and ``snap_ready`` is 1
+after it.
+
+In the AXI4-Lite domain the synchronized level reaches the domain reset
+register at the next ``axil_clk`` edge, edge 3 or 4 with an early sample, and
+the registers leave reset at the following ``axil_clk`` edge. Which of two
+edges that is depends on the divider phase, which gives the range. With the
+core also in reset the gate is still open before edge 3, so edge 3 is an
+``axil_clk`` edge and edge 4 is the first that the divider skips. The
+registers leave reset at edge 5, one divided cycle later.
+
+After the pin falls, ``snap_ready`` and ``res_valid`` fall with edge 6 or 7,
+and the AXI4-Lite ready and valid outputs with edge 4 to 7. Beats and accesses
+taken before then are lost with the rest of the state. Transfers offered while
+a domain is in reset wait and are taken in its first cycle out of reset.
 
 
 Late changes

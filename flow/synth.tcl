@@ -36,6 +36,10 @@ if {$level eq "bre_top"} {
     foreach partition $partitions {
         lappend slang_args --blackboxed-module $partition
     }
+
+    # The two beat banks hold equal data and would be merged into one, but
+    # the floorplan places one beside each pair of slices.
+    lappend slang_args --keep-hierarchy
 }
 foreach setting [split [expr {[info exists ::env(PARAMS)] ? $::env(PARAMS) : ""}]] {
     if {$setting ne ""} {

@@ -1,0 +1,476 @@
+// Beam-refinement engine top: four antenna-group slices, the beam search and their buses.
+module bre_top #(
+    parameter int PART_STAGES = 1,
+    parameter int ZOOM_STAGES = 1
+) (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         axil_rst_n,
+    input  logic         snap_valid,
+    output logic         snap_ready,
+    input  logic         snap_last,
+    input  logic [511:0] snap_data,
+    input  logic         s_axil_awvalid,
+    output logic         s_axil_awready,
+    input  logic [11:0]  s_axil_awaddr,
+    input  logic         s_axil_wvalid,
+    output logic         s_axil_wready,
+    input  logic [31:0]  s_axil_wdata,
+    input  logic [3:0]   s_axil_wstrb,
+    output logic         s_axil_bvalid,
+    input  logic         s_axil_bready,
+    output logic [1:0]   s_axil_bresp,
+    input  logic         s_axil_arvalid,
+    output logic         s_axil_arready,
+    input  logic [11:0]  s_axil_araddr,
+    output logic         s_axil_rvalid,
+    input  logic         s_axil_rready,
+    output logic [31:0]  s_axil_rdata,
+    output logic [1:0]   s_axil_rresp,
+    output logic         axil_phase,
+    input  logic         test_mode,
+    input  logic         scan_en,
+    input  logic [7:0]   scan_in,
+    output logic         res_valid,
+    input  logic         res_ready,
+    output logic         res_last,
+    output logic [127:0] res_data,
+    output logic [7:0]   scan_out
+);
+
+    // RESETS
+
+    logic core_sync_rst_n;
+    logic axil_sync_rst_n;
+    logic rst_pipe_west_q;      // west region
+    logic rst_pipe_channel_q;   // channel, drives the partitions
+    logic core_rst_n;
+    logic core_in_reset;        // STATUS[0], in step with the core registers
+
+    bre_reset_sync u_rst_sync_core (
+        .clk        (clk),
+        .test_mode  (test_mode),
+        .pin_rst_n  (rst_n),
+        .sync_rst_n (core_sync_rst_n)
+    );
+
+    bre_reset_sync u_rst_sync_axil (
+        .clk        (clk),
+        .test_mode  (test_mode),
+        .pin_rst_n  (axil_rst_n),
+        .sync_rst_n (axil_sync_rst_n)
+    );
+
+    // The partitions register rst_n once more inside. The top logic takes the
+    // same extra stage here so that it leaves reset in the same cycle.
+    always_ff @(posedge clk) begin
+        rst_pipe_west_q <= core_sync_rst_n;
+        rst_pipe_channel_q <= rst_pipe_west_q;
+        core_rst_n <= rst_pipe_channel_q;
+        core_in_reset <= !core_rst_n;
+    end
+
+    // CLOCK DIVIDER
+
+    logic axil_clk;
+
+    bre_clock_div2 u_clock_div (
+        .clk        (clk),
+        .test_mode  (test_mode),
+        .core_rst_n (core_sync_rst_n),
+        .axil_rst_n (axil_sync_rst_n),
+        .axil_clk   (axil_clk),
+        .axil_phase (axil_phase)
+    );
+
+    // SNAPSHOT INPUT
+
+    logic         enable_next;
+    logic         slot_free;
+    logic         beat_valid;
+    logic [1:0]   beat_slice;
+    logic [7:0]   beat_slot;
+    logic [511:0] beat_data;
+    logic         snapshot_done;
+    logic [31:0]  snapshots;
+    logic [31:0]  discards;
+
+    bre_top_snap_in u_snap_in (
+        .clk           (clk),
+        .rst_n         (core_rst_n),
+        .snap_valid    (snap_valid),
+        .snap_ready    (snap_ready),
+        .snap_last     (snap_last),
+        .snap_data     (snap_data),
+        .enable_next   (enable_next),
+        .slot_free     (slot_free),
+        .beat_valid    (beat_valid),
+        .beat_slice    (beat_slice),
+        .beat_slot     (beat_slot),
+        .beat_data     (beat_data),
+        .snapshot_done (snapshot_done),
+        .snapshots     (snapshots),
+        .discards      (discards)
+    );
+
+    // SEQUENCER
+
+    logic       record_sent;
+    logic       start_valid;
+    logic [7:0] start_slot;
+    logic [8:0] records_held;
+
+    bre_top_sequencer u_sequencer (
+        .clk           (clk),
+        .rst_n         (core_rst_n),
+        .snapshot_done (snapshot_done),
+        .first_partial (slot_free),
+        .record_sent   (record_sent),
+        .start_valid   (start_valid),
+        .start_slot    (start_slot),
+        .records_held  (records_held)
+    );
+
+    // BEAT AND COMMAND BANKS
+
+    // One bank sits in the channel between slices 0 and 1, the other in the
+    // channel beside the search. Both are one stage, so every slice sees a
+    // beat or a start in the same cycle. The banks are kept as separate
+    // modules so that synthesis does not merge them into one.
+    logic         wr01_valid;
+    logic [1:0]   wr01_slice;
+    logic [7:0]   wr01_slot;
+    logic [511:0] wr01_data;
+    logic         wr23_valid;
+    logic [1:0]   wr23_slice;
+    logic [7:0]   wr23_slot;
+    logic [511:0] wr23_data;
+    logic         cmd01_valid;
+    logic [7:0]   cmd01_slot;
+    logic         cmd23_valid;
+    logic [7:0]   cmd23_slot;
+
+    bre_top_bus_bank u_bank01 (
+        .clk          (clk),
+        .rst_n        (core_rst_n),
+        .in_wr_valid  (beat_valid),
+        .in_wr_slice  (beat_slice),
+        .in_wr_slot   (beat_slot),
+        .in_wr_data   (beat_data),
+        .in_cmd_valid (start_valid),
+        .in_cmd_slot  (start_slot),
+        .wr_valid     (wr01_valid),
+        .wr_slice     (wr01_slice),
+        .wr_slot      (wr01_slot),
+        .wr_data      (wr01_data),
+        .cmd_valid    (cmd01_valid),
+        .cmd_slot     (cmd01_slot)
+    );
+
+    bre_top_bus_bank u_bank23 (
+        .clk          (clk),
+        .rst_n        (core_rst_n),
+        .in_wr_valid  (beat_valid),
+        .in_wr_slice  (beat_slice),
+        .in_wr_slot   (beat_slot),
+        .in_wr_data   (beat_data),
+        .in_cmd_valid (start_valid),
+        .in_cmd_slot  (start_slot),
+        .wr_valid     (wr23_valid),
+        .wr_slice     (wr23_slice),
+        .wr_slot      (wr23_slot),
+        .wr_data      (wr23_data),
+        .cmd_valid    (cmd23_valid),
+        .cmd_slot     (cmd23_slot)
+    );
+
+    // PARTIAL SUM BUSES
+
+    // Partial bundle: {zoom, beam[4:0], re[23:0], im[23:0]}
+    logic        slice_part_valid [4];
+    logic [53:0] slice_part       [4];
+    logic        search_part_valid [4];
+    logic [53:0] search_part       [4];
+
+    generate
+        if (PART_STAGES == 1) begin : g_part_repeater
+            always_ff @(posedge clk) begin
+                for (int n = 0; n < 4; n++) begin
+                    if (!core_rst_n) begin
+                        search_part_valid[n] <= 1'b0;
+                    end else begin
+                        search_part_valid[n] <= slice_part_valid[n];
+                    end
+                    search_part[n] <= slice_part[n];
+                end
+            end
+        end else begin : g_part_direct
+            always_comb begin
+                for (int n = 0; n < 4; n++) begin
+                    search_part_valid[n] = slice_part_valid[n];
+                    search_part[n] = slice_part[n];
+                end
+            end
+        end
+    endgenerate
+
+    // Slot release: the first coarse partial of a snapshot on the part0 bus,
+    // as it enters the search. By then every slice has read the slot.
+    logic part_error;
+    logic part_error_seen;
+
+    always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+            slot_free <= 1'b0;
+            part_error_seen <= 1'b0;
+        end else begin
+            slot_free <= search_part_valid[0] & !search_part[0][53] & search_part[0][52:48] == 5'd0;
+            part_error_seen <= part_error_seen | part_error;
+        end
+    end
+
+    // ZOOM BUS
+
+    // Zoom bundle: {peak0_h, peak0_v, peak1_h, peak1_v}
+    logic        search_zoom_valid;
+    logic [23:0] search_zoom;
+    logic        zoom01_valid;
+    logic [23:0] zoom01;
+    logic        zoom23_valid;
+    logic [23:0] zoom23;
+
+    generate
+        if (ZOOM_STAGES == 1) begin : g_zoom_repeater
+            bre_top_zoom_bank u_zoom_bank01 (
+                .clk      (clk),
+                .rst_n    (core_rst_n),
+                .in_valid (search_zoom_valid),
+                .in_start (search_zoom),
+                .valid    (zoom01_valid),
+                .start    (zoom01)
+            );
+
+            bre_top_zoom_bank u_zoom_bank23 (
+                .clk      (clk),
+                .rst_n    (core_rst_n),
+                .in_valid (search_zoom_valid),
+                .in_start (search_zoom),
+                .valid    (zoom23_valid),
+                .start    (zoom23)
+            );
+        end else begin : g_zoom_direct
+            assign zoom01_valid = search_zoom_valid;
+            assign zoom01 = search_zoom;
+            assign zoom23_valid = search_zoom_valid;
+            assign zoom23 = search_zoom;
+        end
+    endgenerate
+
+    // SLICES
+
+    bre_slice u_slice0 (
+        .clk          (clk),
+        .rst_n        (rst_pipe_channel_q),
+        .scan_en      (scan_en),
+        .scan_in      (8'd0),
+        .scan_out     (),
+        .slice_id     (2'd0),
+        .wr_valid     (wr01_valid),
+        .wr_slice     (wr01_slice),
+        .wr_slot      (wr01_slot),
+        .wr_data      (wr01_data),
+        .cmd_valid    (cmd01_valid),
+        .cmd_slot     (cmd01_slot),
+        .zoom_valid   (zoom01_valid),
+        .zoom_peak0_h (zoom01[23:18]),
+        .zoom_peak0_v (zoom01[17:12]),
+        .zoom_peak1_h (zoom01[11:6]),
+        .zoom_peak1_v (zoom01[5:0]),
+        .part_valid   (slice_part_valid[0]),
+        .part_zoom    (slice_part[0][53]),
+        .part_beam    (slice_part[0][52:48]),
+        .part_re      (slice_part[0][47:24]),
+        .part_im      (slice_part[0][23:0])
+    );
+
+    bre_slice u_slice1 (
+        .clk          (clk),
+        .rst_n        (rst_pipe_channel_q),
+        .scan_en      (scan_en),
+        .scan_in      (8'd0),
+        .scan_out     (),
+        .slice_id     (2'd1),
+        .wr_valid     (wr01_valid),
+        .wr_slice     (wr01_slice),
+        .wr_slot      (wr01_slot),
+        .wr_data      (wr01_data),
+        .cmd_valid    (cmd01_valid),
+        .cmd_slot     (cmd01_slot),
+        .zoom_valid   (zoom01_valid),
+        .zoom_peak0_h (zoom01[23:18]),
+        .zoom_peak0_v (zoom01[17:12]),
+        .zoom_peak1_h (zoom01[11:6]),
+        .zoom_peak1_v (zoom01[5:0]),
+        .part_valid   (slice_part_valid[1]),
+        .part_zoom    (slice_part[1][53]),
+        .part_beam    (slice_part[1][52:48]),
+        .part_re      (slice_part[1][47:24]),
+        .part_im      (slice_part[1][23:0])
+    );
+
+    bre_slice u_slice2 (
+        .clk          (clk),
+        .rst_n        (rst_pipe_channel_q),
+        .scan_en      (scan_en),
+        .scan_in      (8'd0),
+        .scan_out     (),
+        .slice_id     (2'd2),
+        .wr_valid     (wr23_valid),
+        .wr_slice     (wr23_slice),
+        .wr_slot      (wr23_slot),
+        .wr_data      (wr23_data),
+        .cmd_valid    (cmd23_valid),
+        .cmd_slot     (cmd23_slot),
+        .zoom_valid   (zoom23_valid),
+        .zoom_peak0_h (zoom23[23:18]),
+        .zoom_peak0_v (zoom23[17:12]),
+        .zoom_peak1_h (zoom23[11:6]),
+        .zoom_peak1_v (zoom23[5:0]),
+        .part_valid   (slice_part_valid[2]),
+        .part_zoom    (slice_part[2][53]),
+        .part_beam    (slice_part[2][52:48]),
+        .part_re      (slice_part[2][47:24]),
+        .part_im      (slice_part[2][23:0])
+    );
+
+    bre_slice u_slice3 (
+        .clk          (clk),
+        .rst_n        (rst_pipe_channel_q),
+        .scan_en      (scan_en),
+        .scan_in      (8'd0),
+        .scan_out     (),
+        .slice_id     (2'd3),
+        .wr_valid     (wr23_valid),
+        .wr_slice     (wr23_slice),
+        .wr_slot      (wr23_slot),
+        .wr_data      (wr23_data),
+        .cmd_valid    (cmd23_valid),
+        .cmd_slot     (cmd23_slot),
+        .zoom_valid   (zoom23_valid),
+        .zoom_peak0_h (zoom23[23:18]),
+        .zoom_peak0_v (zoom23[17:12]),
+        .zoom_peak1_h (zoom23[11:6]),
+        .zoom_peak1_v (zoom23[5:0]),
+        .part_valid   (slice_part_valid[3]),
+        .part_zoom    (slice_part[3][53]),
+        .part_beam    (slice_part[3][52:48]),
+        .part_re      (slice_part[3][47:24]),
+        .part_im      (slice_part[3][23:0])
+    );
+
+    // BEAM SEARCH
+
+    logic [2:0]   peak_margin;
+    logic         search_res_valid;
+    logic         search_res_ready;
+    logic         search_res_last;
+    logic [127:0] search_res_data;
+
+    bre_search u_search (
+        .clk             (clk),
+        .rst_n           (rst_pipe_channel_q),
+        .scan_en         (scan_en),
+        .scan_in         (8'd0),
+        .scan_out        (),
+        .cmd_valid       (cmd23_valid),
+        .cmd_slot        (cmd23_slot),
+        .part0_valid     (search_part_valid[0]),
+        .part0_zoom      (search_part[0][53]),
+        .part0_beam      (search_part[0][52:48]),
+        .part0_re        (search_part[0][47:24]),
+        .part0_im        (search_part[0][23:0]),
+        .part1_valid     (search_part_valid[1]),
+        .part1_zoom      (search_part[1][53]),
+        .part1_beam      (search_part[1][52:48]),
+        .part1_re        (search_part[1][47:24]),
+        .part1_im        (search_part[1][23:0]),
+        .part2_valid     (search_part_valid[2]),
+        .part2_zoom      (search_part[2][53]),
+        .part2_beam      (search_part[2][52:48]),
+        .part2_re        (search_part[2][47:24]),
+        .part2_im        (search_part[2][23:0]),
+        .part3_valid     (search_part_valid[3]),
+        .part3_zoom      (search_part[3][53]),
+        .part3_beam      (search_part[3][52:48]),
+        .part3_re        (search_part[3][47:24]),
+        .part3_im        (search_part[3][23:0]),
+        .zoom_valid      (search_zoom_valid),
+        .zoom_peak0_h    (search_zoom[23:18]),
+        .zoom_peak0_v    (search_zoom[17:12]),
+        .zoom_peak1_h    (search_zoom[11:6]),
+        .zoom_peak1_v    (search_zoom[5:0]),
+        .res_valid       (search_res_valid),
+        .res_ready       (search_res_ready),
+        .res_last        (search_res_last),
+        .res_data        (search_res_data),
+        .cfg_peak_margin (peak_margin),
+        .part_error      (part_error)
+    );
+
+    // RESULT OUTPUT
+
+    logic [31:0] records;
+
+    bre_top_result_out u_result_out (
+        .clk         (clk),
+        .rst_n       (core_rst_n),
+        .in_valid    (search_res_valid),
+        .in_ready    (search_res_ready),
+        .in_last     (search_res_last),
+        .in_data     (search_res_data),
+        .res_valid   (res_valid),
+        .res_ready   (res_ready),
+        .res_last    (res_last),
+        .res_data    (res_data),
+        .record_sent (record_sent),
+        .records     (records)
+    );
+
+    // AXI4-LITE REGISTERS
+
+    bre_top_axil_regs u_axil_regs (
+        .axil_clk        (axil_clk),
+        .sync_rst_n      (axil_sync_rst_n),
+        .s_axil_awvalid  (s_axil_awvalid),
+        .s_axil_awready  (s_axil_awready),
+        .s_axil_awaddr   (s_axil_awaddr),
+        .s_axil_wvalid   (s_axil_wvalid),
+        .s_axil_wready   (s_axil_wready),
+        .s_axil_wdata    (s_axil_wdata),
+        .s_axil_wstrb    (s_axil_wstrb),
+        .s_axil_bvalid   (s_axil_bvalid),
+        .s_axil_bready   (s_axil_bready),
+        .s_axil_bresp    (s_axil_bresp),
+        .s_axil_arvalid  (s_axil_arvalid),
+        .s_axil_arready  (s_axil_arready),
+        .s_axil_araddr   (s_axil_araddr),
+        .s_axil_rvalid   (s_axil_rvalid),
+        .s_axil_rready   (s_axil_rready),
+        .s_axil_rdata    (s_axil_rdata),
+        .s_axil_rresp    (s_axil_rresp),
+        .core_in_reset   (core_in_reset),
+        .part_error_seen (part_error_seen),
+        .records_held    (records_held),
+        .snapshots       (snapshots),
+        .discards        (discards),
+        .records         (records),
+        .enable_next     (enable_next),
+        .peak_margin     (peak_margin)
+    );
+
+    // SCAN
+
+    // Chains are stitched after synthesis.
+    assign scan_out = 8'd0;
+
+endmodule

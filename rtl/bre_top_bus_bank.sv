@@ -1,0 +1,37 @@
+// Channel bank of the beat bus and the start command.
+(* keep_hierarchy *)
+module bre_top_bus_bank (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         in_wr_valid,
+    input  logic [1:0]   in_wr_slice,
+    input  logic [7:0]   in_wr_slot,
+    input  logic [511:0] in_wr_data,
+    input  logic         in_cmd_valid,
+    input  logic [7:0]   in_cmd_slot,
+    output logic         wr_valid,
+    output logic [1:0]   wr_slice,
+    output logic [7:0]   wr_slot,
+    output logic [511:0] wr_data,
+    output logic         cmd_valid,
+    output logic [7:0]   cmd_slot
+);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            wr_valid <= 1'b0;
+            cmd_valid <= 1'b0;
+        end else begin
+            wr_valid <= in_wr_valid;
+            cmd_valid <= in_cmd_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        wr_slice <= in_wr_slice;
+        wr_slot <= in_wr_slot;
+        wr_data <= in_wr_data;
+        cmd_slot <= in_cmd_slot;
+    end
+
+endmodule

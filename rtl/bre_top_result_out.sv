@@ -1,0 +1,68 @@
+// Registered result output stage with a skid buffer.
+module bre_top_result_out (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         in_valid,
+    output logic         in_ready,
+    input  logic         in_last,
+    input  logic [127:0] in_data,
+    output logic         res_valid,
+    input  logic         res_ready,
+    output logic         res_last,
+    output logic [127:0] res_data,
+    output logic         record_sent,
+    output logic [31:0]  records
+);
+
+    // SKID BUFFER
+
+    logic         skid_valid_q;
+    logic         skid_last_q;
+    logic [127:0] skid_data_q;
+    logic         accept;
+    logic         out_free;
+
+    assign in_ready = !skid_valid_q;
+    assign accept = in_valid & !skid_valid_q;
+    assign out_free = !res_valid | res_ready;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            res_valid <= 1'b0;
+            skid_valid_q <= 1'b0;
+        end else if (out_free) begin
+            res_valid <= skid_valid_q | accept;
+            skid_valid_q <= 1'b0;
+        end else if (accept) begin
+            skid_valid_q <= 1'b1;
+        end
+    end
+
+    // Bit 16 of the header is the peak-rule flag. It passes through these
+    // registers like any other bit and must not be tied off.
+    always_ff @(posedge clk) begin
+        if (!skid_valid_q) begin
+            skid_last_q <= in_last;
+            skid_data_q <= in_data;
+        end
+        if (out_free) begin
+            res_last <= skid_valid_q ? skid_last_q : in_last;
+            res_data <= skid_valid_q ? skid_data_q : in_data;
+        end
+    end
+
+    // RECORD COUNT
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            record_sent <= 1'b0;
+            records <= 32'd0;
+        end else begin
+            record_sent <= res_valid & res_ready & res_last;
+            if (res_valid & res_ready & res_last) begin
+                records <= records + 32'd1;
+            end
+        end
+    end
+
+endmodule
