@@ -2,6 +2,7 @@ LEVEL ?= bre_slice
 LEVELS := bre_slice bre_search bre_top
 THREADS ?= 4
 PARAMS ?=
+ABC_DELAY ?=
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 LIB_CACHE := build/lib
 BUILD_DIR := build/$(LEVEL)
@@ -30,9 +31,9 @@ synth: $(BUILD_DIR)/synth.v
 
 $(BUILD_DIR)/synth.v: FORCE $(SYNTH_LIB_FILES)
 	@mkdir -p $(BUILD_DIR)
-	$(STAGE) $(BUILD_DIR)/synth.key $@ "$(LEVEL) $(PARAMS)" $(RTL_FILES) flow/synth.tcl designs/$(LEVEL).json -- \
+	$(STAGE) $(BUILD_DIR)/synth.key $@ "$(LEVEL) $(PARAMS) $(ABC_DELAY)" $(RTL_FILES) flow/synth.tcl designs/$(LEVEL).json -- \
 	  env LEVEL=$(LEVEL) OUT_DIR=$(BUILD_DIR) KIT_DIR=$(LIB_CACHE) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    THREADS=$(THREADS) PARAMS="$(PARAMS)" RTL_FILES="$(RTL_FILES)" \
+	    THREADS=$(THREADS) PARAMS="$(PARAMS)" ABC_DELAY="$(ABC_DELAY)" RTL_FILES="$(RTL_FILES)" \
 	    yosys -q -l $(BUILD_DIR)/synth.log -c flow/synth.tcl
 
 FORCE:

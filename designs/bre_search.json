@@ -52,14 +52,14 @@
     "instance": "dut.u_search",
     "plusargs": [
       "+test=workload",
-      "+test=ring",
-      "+test=backpressure",
-      "+test=broken",
-      "+test=axil",
-      "+test=reset_core",
-      "+test=reset_axil",
-      "+test=reset_both",
-      "+test=reset_hold"
+      "+test=ring +seed=11",
+      "+test=backpressure +seed=12",
+      "+test=axil +seed=13",
+      "+test=broken +seed=14",
+      "+test=reset_core +seed=15",
+      "+test=reset_axil +seed=16",
+      "+test=reset_both +seed=17",
+      "+test=reset_hold +seed=18"
     ]
   },
   "spec": "doc/specification.rst",

@@ -439,28 +439,35 @@ it is held open.
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-A reset pin must stay low for at least 3 ``clk`` cycles. An edge that meets
-the pin within its setup or hold window may take either level, so a 3-cycle
-pulse is sampled low at two consecutive edges or more. That is enough for both
-domains:
+A reset pin must stay low for at least 5 ``clk`` cycles. The length is set by
+the AXI4-Lite port, which must have closed before the pin rises:
 
-* the core needs one low sample, since every register of the reset pipeline
-  takes the level in turn and every core register, partitions included, is
-  reset at a single edge,
-* the AXI4-Lite reset register samples the synchronizer only on ``axil_clk``
-  edges, and the divider never skips two ``clk`` edges in a row, so two
-  consecutive low samples always include one ``axil_clk`` edge.
+* an edge that meets the pin within its setup or hold window may take either
+  level, so the synchronizer output falls after edge 2 or edge 3 (edge 1 being
+  the first rising ``clk`` edge after the pin falls),
+* the AXI4-Lite domain samples it only on ``axil_clk`` edges, which come every
+  other ``clk`` edge, so the domain reset register takes it at edge 3 to 5,
+* the handshake outputs are gated by that register, so they are 0 from
+  edge 5 at the latest, and an interconnect that samples at the first
+  ``axil_clk`` edge after the pin rises sees no stale ``bvalid``, ``rvalid``
+  or ready.
 
-Latencies are counted in rising ``clk`` edges after the pin changes, edge 1
-being the first. Edge 1 samples the pin at the earliest, and edge 2 at the
-latest when edge 1 falls inside the window. The ranges below cover both.
+The core needs less. Its ports close with the synchronizer output, after
+edge 2 or 3, and every register of the reset pipeline takes the level in turn,
+so one low sample resets every core register, partitions included.
+
+Transfers taken before the ports close (at edges 1 and 2 for the streams, up
+to edge 5 for AXI4-Lite) are lost with the rest of the state.
+
+Latencies after the pin rises are counted the same way, edge 1 being the first
+rising ``clk`` edge after the rise.
 
 .. list-table::
    :header-rows: 1
 
    * - event
      - edges after the pin rises
-   * - ``snap_ready`` rises (core reset, ``CONTROL.enable`` at 1)
+   * - ``snap_ready`` may rise (core reset, ``CONTROL.enable`` at 1)
      - 6 to 7
    * - ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` rise
        (AXI4-Lite reset alone)
@@ -472,8 +479,9 @@ latest when edge 1 falls inside the window. The ranges below cover both.
 Apart from the sampling edge the core latency is fixed. Edges 1 and 2 pass the
 synchronizer, edges 3 and 4 the two reset pipeline stages, and edge 5 the
 partition input register and the matching register of the top. At edge 6
-every core register leaves reset in the same cycle, and ``snap_ready`` is 1
-after it.
+every core register leaves reset in the same cycle, and ``snap_ready`` and
+``res_valid`` are held at 0 until then, because they are gated by every stage
+of the synchronizer and the reset pipeline.
 
 In the AXI4-Lite domain the synchronized level reaches the domain reset
 register at the next ``axil_clk`` edge, edge 3 or 4 with an early sample, and
@@ -483,10 +491,8 @@ core also in reset the gate is still open before edge 3, so edge 3 is an
 ``axil_clk`` edge and edge 4 is the first that the divider skips. The
 registers leave reset at edge 5, one divided cycle later.
 
-After the pin falls, ``snap_ready`` and ``res_valid`` fall with edge 6 or 7,
-and the AXI4-Lite ready and valid outputs with edge 4 to 7. Beats and accesses
-taken before then are lost with the rest of the state. Transfers offered while
-a domain is in reset wait and are taken in its first cycle out of reset.
+Transfers offered while a domain is in reset wait and are taken in its first
+cycle out of reset.
 
 
 Late changes

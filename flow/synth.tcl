@@ -97,6 +97,9 @@ opt -fast
 # ABC sees only the logic between flops, so its target leaves out the setup
 # uncertainty, the flop's clock-to-output and setup, and the 5% late derate.
 set abc_delay [expr {round($period - 30 - 63 - 23 - 0.05 * $period)}]
+if {[info exists ::env(ABC_DELAY)] && $::env(ABC_DELAY) ne ""} {
+    set abc_delay $::env(ABC_DELAY)
+}
 
 set constraints $out/abc.constr
 set handle [open $constraints w]

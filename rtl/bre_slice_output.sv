@@ -21,6 +21,7 @@ module bre_slice_output #(
     logic        drain_valid;
     logic        drain_zoom;
     logic [1:0]  drain_lane;
+    logic [LANES-1:0] drain_pick;   // one-hot copy of drain_lane for the output mux
     logic [4:0]  drain_beam;
     logic        drain_last;
     logic [35:0] lane_re;
@@ -34,17 +35,20 @@ module bre_slice_output #(
             drain_valid <= 1'b0;
             drain_zoom  <= 1'b0;
             drain_lane  <= 2'd0;
+            drain_pick  <= '0;
             drain_beam  <= 5'd0;
         end else if (round_done) begin
             drain_valid <= 1'b1;
             drain_zoom  <= round_zoom;
             drain_lane  <= 2'd0;
+            drain_pick  <= LANES'(1);
             drain_beam  <= round_base;
         end else if (drain_valid) begin
             if (drain_last) begin
                 drain_valid <= 1'b0;
             end else begin
                 drain_lane <= drain_lane + 2'd1;
+                drain_pick <= drain_pick << 1;
                 drain_beam <= drain_beam + 5'd1;
             end
         end
@@ -65,8 +69,15 @@ module bre_slice_output #(
         end
     end
 
-    assign lane_re = sum_re[drain_lane];
-    assign lane_im = sum_im[drain_lane];
+    // The one-hot select keeps this stage to a single AND-OR level.
+    always_comb begin
+        lane_re = '0;
+        lane_im = '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            lane_re = lane_re | (sum_re[lane] & {36{drain_pick[lane]}});
+            lane_im = lane_im | (sum_im[lane] & {36{drain_pick[lane]}});
+        end
+    end
 
     always_ff @(posedge clk) begin
         part_re <= lane_re[35:12];

@@ -70,6 +70,13 @@ module bre_top #(
         core_in_reset <= !core_rst_n;
     end
 
+    // The stream ports close as soon as the synchronized reset asserts and
+    // open only once the whole reset pipeline has released, so no transfer
+    // is taken that the reset would then wipe.
+    logic core_ports_live;
+
+    assign core_ports_live = core_sync_rst_n & rst_pipe_west_q & rst_pipe_channel_q & core_rst_n;
+
     // CLOCK DIVIDER
 
     logic axil_clk;
@@ -98,6 +105,7 @@ module bre_top #(
     bre_top_snap_in u_snap_in (
         .clk           (clk),
         .rst_n         (core_rst_n),
+        .ports_live    (core_ports_live),
         .snap_valid    (snap_valid),
         .snap_ready    (snap_ready),
         .snap_last     (snap_last),
@@ -424,6 +432,7 @@ module bre_top #(
     bre_top_result_out u_result_out (
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .ports_live  (core_ports_live),
         .in_valid    (search_res_valid),
         .in_ready    (search_res_ready),
         .in_last     (search_res_last),

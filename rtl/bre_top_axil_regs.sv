@@ -49,6 +49,23 @@ module bre_top_axil_regs (
         rst_n_q <= sync_rst_n;
     end
 
+    // PORT HANDSHAKES
+
+    // The handshake outputs drop in the axil_clk cycle in which the reset
+    // arrives, ahead of the registers, so the interconnect never sees a stale
+    // valid or ready after a short reset.
+    logic awready_q;
+    logic wready_q;
+    logic bvalid_q;
+    logic arready_q;
+    logic rvalid_q;
+
+    assign s_axil_awready = awready_q & rst_n_q;
+    assign s_axil_wready = wready_q & rst_n_q;
+    assign s_axil_bvalid = bvalid_q & rst_n_q;
+    assign s_axil_arready = arready_q & rst_n_q;
+    assign s_axil_rvalid = rvalid_q & rst_n_q;
+
     // WRITE CHANNEL
 
     logic        aw_held_q;
@@ -78,16 +95,16 @@ module bre_top_axil_regs (
         if (!rst_n_q) begin
             aw_held_q <= 1'b0;
             w_held_q <= 1'b0;
-            s_axil_awready <= 1'b0;
-            s_axil_wready <= 1'b0;
-            s_axil_bvalid <= 1'b0;
+            awready_q <= 1'b0;
+            wready_q <= 1'b0;
+            bvalid_q <= 1'b0;
             s_axil_bresp <= OKAY;
         end else begin
             aw_held_q <= aw_held_next;
             w_held_q <= w_held_next;
-            s_axil_awready <= !aw_held_next & !bvalid_next;
-            s_axil_wready <= !w_held_next & !bvalid_next;
-            s_axil_bvalid <= bvalid_next;
+            awready_q <= !aw_held_next & !bvalid_next;
+            wready_q <= !w_held_next & !bvalid_next;
+            bvalid_q <= bvalid_next;
             if (write) begin
                 s_axil_bresp <= aw_index_q > RECORDS_INDEX ? DECERR : OKAY;
             end
@@ -149,13 +166,13 @@ module bre_top_axil_regs (
 
     always_ff @(posedge axil_clk) begin
         if (!rst_n_q) begin
-            s_axil_arready <= 1'b0;
-            s_axil_rvalid <= 1'b0;
+            arready_q <= 1'b0;
+            rvalid_q <= 1'b0;
             s_axil_rdata <= 32'd0;
             s_axil_rresp <= OKAY;
         end else begin
-            s_axil_arready <= !rvalid_next;
-            s_axil_rvalid <= rvalid_next;
+            arready_q <= !rvalid_next;
+            rvalid_q <= rvalid_next;
             if (ar_take) begin
                 s_axil_rdata <= read_value;
                 s_axil_rresp <= ar_index > RECORDS_INDEX ? DECERR : OKAY;

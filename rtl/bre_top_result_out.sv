@@ -2,6 +2,7 @@
 module bre_top_result_out (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         ports_live,    // no stage of the core reset is asserted
     input  logic         in_valid,
     output logic         in_ready,
     input  logic         in_last,
@@ -16,6 +17,7 @@ module bre_top_result_out (
 
     // SKID BUFFER
 
+    logic         valid_q;
     logic         skid_valid_q;
     logic         skid_last_q;
     logic [127:0] skid_data_q;
@@ -24,14 +26,16 @@ module bre_top_result_out (
 
     assign in_ready = !skid_valid_q;
     assign accept = in_valid & !skid_valid_q;
+    assign res_valid = valid_q & ports_live;
+
     assign out_free = !res_valid | res_ready;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            res_valid <= 1'b0;
+            valid_q <= 1'b0;
             skid_valid_q <= 1'b0;
         end else if (out_free) begin
-            res_valid <= skid_valid_q | accept;
+            valid_q <= skid_valid_q | accept;
             skid_valid_q <= 1'b0;
         end else if (accept) begin
             skid_valid_q <= 1'b1;

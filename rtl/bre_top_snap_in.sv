@@ -2,6 +2,7 @@
 module bre_top_snap_in (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         ports_live,    // no stage of the core reset is asserted
     input  logic         snap_valid,
     output logic         snap_ready,
     input  logic         snap_last,
@@ -31,8 +32,8 @@ module bre_top_snap_in (
     logic         head_free;
     logic         skid_valid_next;
 
-    assign snap_ready = ready_q;
-    assign accept = snap_valid & ready_q;
+    assign snap_ready = ready_q & ports_live;
+    assign accept = snap_valid & snap_ready;
     assign head_free = !head_valid_q | pop;
     assign skid_valid_next = skid_valid_q ? !head_free : (accept & !head_free);
 
