@@ -3,6 +3,7 @@ LEVELS := bre_slice bre_search bre_top
 THREADS ?= 4
 PARAMS ?=
 ABC_DELAY ?=
+ABC_SCRIPT ?=
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 LIB_CACHE := build/lib
 BUILD_DIR := build/$(LEVEL)
@@ -31,9 +32,9 @@ synth: $(BUILD_DIR)/synth.v
 
 $(BUILD_DIR)/synth.v: FORCE $(SYNTH_LIB_FILES)
 	@mkdir -p $(BUILD_DIR)
-	$(STAGE) $(BUILD_DIR)/synth.key $@ "$(LEVEL) $(PARAMS) $(ABC_DELAY)" $(RTL_FILES) flow/synth.tcl designs/$(LEVEL).json -- \
+	$(STAGE) $(BUILD_DIR)/synth.key $@ "$(LEVEL) $(PARAMS) $(ABC_DELAY)" $(ABC_SCRIPT) $(RTL_FILES) flow/synth.tcl designs/$(LEVEL).json -- \
 	  env LEVEL=$(LEVEL) OUT_DIR=$(BUILD_DIR) KIT_DIR=$(LIB_CACHE) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    THREADS=$(THREADS) PARAMS="$(PARAMS)" ABC_DELAY="$(ABC_DELAY)" RTL_FILES="$(RTL_FILES)" \
+	    THREADS=$(THREADS) PARAMS="$(PARAMS)" ABC_DELAY="$(ABC_DELAY)" ABC_SCRIPT="$(ABC_SCRIPT)" RTL_FILES="$(RTL_FILES)" \
 	    yosys -q -l $(BUILD_DIR)/synth.log -c flow/synth.tcl
 
 FORCE:
@@ -49,10 +50,18 @@ early:
 	signoff run signoff/bre_search.toml --early build/bre_search/synth.v -j $(THREADS)
 	signoff run signoff/bre_top.toml --early build/bre_top/synth.v -j $(THREADS)
 
+# The three function runs go side by side, each on its own threads.
 ci:
+	mkdir -p build; pids=""; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench -j $(THREADS) --out build/signoff-ci/$$level || exit 1; \
-	done
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(THREADS) \
+	    --out build/signoff-ci/$$level > build/signoff-ci-$$level.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(LEVELS); do tail -n 25 build/signoff-ci-$$level.log; done; \
+	exit $$status
 	python3 -m pytest -q tests/
 	$(MAKE) early
 	$(MAKE) check_floorplan LEVEL=bre_slice
@@ -63,3 +72,8 @@ signoff:
 	  $(MAKE) final LEVEL=$$level && \
 	  signoff run signoff/$$level.toml -j $(THREADS) || exit 1; \
 	done
+
+# OWN CHECKS
+.PHONY: turnaround
+turnaround:
+	scripts/turnaround.sh

@@ -108,6 +108,9 @@ puts $handle "set_load 3.898"
 close $handle
 
 set abc_args [list -D $abc_delay -constr $constraints]
+if {[info exists ::env(ABC_SCRIPT)] && $::env(ABC_SCRIPT) ne ""} {
+    lappend abc_args -script $::env(ABC_SCRIPT)
+}
 foreach lib $cell_libs {
     lappend abc_args -liberty $lib
 }
