@@ -1,0 +1,250 @@
+Floorplan
+=========
+
+The block is a strip of five partitions placed west to east in data-flow
+order: ``u_slice0``, ``u_slice1``, ``u_search``, ``u_slice2`` and
+``u_slice3``. The top keeps a region of its own at each end and a repeater
+channel between neighbouring partitions. Slices 2 and 3 are mirrored about
+the y axis, so every slice faces the search with the east edge of its
+master.
+
+The flow computes every outline from the netlist as synthesized and swapped
+to scan flops, so the figures below follow the netlist when it changes. They
+are taken from the trial runs recorded in ``runs/``.
+
+
+Partition outlines
+------------------
+
+Utilization is the area of standard cells and macros over the core area,
+with taps and endcaps left out. Each partition has the same die height, so
+its core width follows from its area:
+
+    core width = (cell area + macro area) / (utilization x core height)
+
+The die adds a margin of 1.728 um at each side and 2.16 um at the bottom and
+top. Die widths are rounded to the nearest multiple of 1.728 um, the common
+multiple of the site (0.054 um) and the vertical track pitches up to M7, so a
+mirrored slice still lands on the top's tracks. Heights and macro rows use
+multiples of 2.16 um, the common multiple of the row (0.27 um) and the M4
+pitch (0.048 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - cells (um2)
+     - SRAMs (um2)
+     - target
+     - core (um)
+     - die (um)
+     - utilization
+   * - ``bre_slice``
+     - 3,359.7
+     - 5,617.9
+     - 48%
+     - 145.152 x 129.600
+     - 148.608 x 133.920
+     - 47.7%
+   * - ``bre_search``
+     - 2,695.2
+     - 5,617.9
+     - 44%
+     - 145.152 x 129.600
+     - 148.608 x 133.920
+     - 44.2%
+
+Cell areas include the scan flops. The check script holds the floorplan to
+within one point of the target.
+
+Strip height
+~~~~~~~~~~~~
+
+We chose the die height so that the whole strip comes out near 6:1. With the
+top's regions and channels fixed at 69.55 um and a margin of 3.456 um in
+every partition, the strip width is
+
+    W = 86.83 + (4 A_slice + A_search) / (H - 4.32)
+
+where A is a partition's core area at its target (18,703 um2 for a slice and
+18,893 um2 for the search). Setting W = 6 H gives H = 134.5 um, and we take
+133.92 um (62 x 2.16), the nearest multiple of the height grid. The SRAMs are 84 um tall, so this leaves bands
+of about 22 um above and below them.
+
+Top outline
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - width (um)
+     - contents
+   * - top, west
+     - 19.872
+     - snapshot input, AXI4-Lite registers, sequencer, divider, reset
+       synchronizers
+   * - ``u_slice0``, ``u_slice1``
+     - 148.608 each
+     -
+   * - channel (4 in all)
+     - 9.936 each
+     - bus repeater flops, clock branch buffers
+   * - ``u_search``
+     - 148.608
+     -
+   * - ``u_slice2``, ``u_slice3``
+     - 148.608 each, mirrored
+     -
+   * - top, east
+     - 9.936
+     - result output stage
+
+The top die adds a margin of 2.16 um above and below the partitions, because
+rails that end on the die edge lose their vias, so the strip is 812.592 x
+138.240 um, or 5.9:1. Channel and region widths are multiples of 0.432 um,
+the common multiple of the site and the M1 to M5 pitches, so a channel is
+9.936 um rather than 10.
+
+
+SRAM placement
+--------------
+
+Each partition holds four ``fakeram_256x128`` macros (16.72 x 84 um, pins on
+one long edge on M4). They stand upright in two back-to-back pairs, centred in
+height. The west SRAM of a pair is placed R0 with its pins facing west and the
+east one MY with its pins facing east, so each faces its own logic region. No
+SRAM is rotated by 90 degrees, because its M4 supply bars would then run
+parallel to the M5 straps.
+
+The logic width left beside the SRAMs is split a quarter to each outer region
+and a half to the middle. ``place_macro`` then moves the R0 SRAMs by up to
+0.432 um to put their pins on the M4 tracks. In the slice this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - x (um)
+     - width (um)
+   * - west logic region
+     - 1.728
+     - 19.440
+   * - SRAMs 0 (R0) and 1 (MY)
+     - 21.168
+     - 33.568
+   * - middle logic region
+     - 54.736
+     - 39.008
+   * - SRAMs 2 (R0) and 3 (MY)
+     - 93.744
+     - 33.568
+   * - east logic region
+     - 127.312
+     - 17.840
+
+SRAMs sit at y = 25.92 um, leaving bands of 23.8 um below and 21.8 um above
+them. The backs of a pair are 0.128 um apart. Each SRAM has a keep-out of
+2.16 um on every side, in which the rows are removed. The outer logic regions
+are at least 15.6 um wide after the keep-out, above the 14 um under which a
+row beside a macro can be left without a tap. The search has the same core
+size and the same SRAM positions, and its turnaround logic is placed in the
+middle region between the partial-sum pins on both edges.
+
+SRAMs block M1 to M4, and partitions route only up to M5, so no horizontal
+wire can cross an SRAM. Every signal between the west and east halves of a
+partition passes through the bands above and below the SRAMs or through the
+middle region.
+
+
+Pins
+----
+
+Partition pins sit on the west and east edges only, on M4, spread evenly
+over the core height. Within a group, buses run bottom to top in ascending
+bit order, in the order of the top's buses. The clock pin takes the middle
+slot of its edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - edge
+     - pins
+     - spacing (um)
+     - groups, bottom to top
+   * - ``bre_slice``
+     - west
+     - 544
+     - 0.238
+     - ``rst_n``, ``scan_en``, ``scan_in``, ``slice_id``, ``cmd_*``, ``wr_*``
+   * - ``bre_slice``
+     - east
+     - 89
+     - 1.456
+     - ``zoom_*``, ``clk`` (middle), ``part_*``, ``scan_out``
+   * - ``bre_search``
+     - west
+     - 159
+     - 0.815
+     - ``rst_n``, ``scan_en``, ``scan_in``, ``cmd_*``, ``cfg_peak_margin``,
+       ``part_error``, ``zoom_*``, ``clk`` (middle), ``part0_*``, ``part1_*``
+   * - ``bre_search``
+     - east
+     - 249
+     - 0.520
+     - ``part2_*``, ``part3_*``, ``res_*``, ``scan_out``
+   * - ``bre_top``
+     - west
+     - 635
+     - 0.211
+     - resets, test and scan inputs, ``axil_phase``, ``s_axil_*``,
+       ``snap_*``, with ``clk`` in the middle
+   * - ``bre_top``
+     - east
+     - 139
+     - 0.963
+     - ``res_*``, ``scan_out``
+
+The slice's densest edge uses one M4 track in five. The top alternates M4
+and M6 along its west edge, so pins on one layer are 0.42 um apart.
+
+
+Power grid
+----------
+
+Partitions have M1 and M2 rails along the rows and M5 straps (0.12 um wide,
+VDD and VSS 0.072 um apart, a pair every 5.4 um) that run the full height of
+the die. The M5 straps are the partition's supply pins. They cross the SRAMs'
+horizontal M4 supply bars, which are joined to them by a macro grid. The
+rails rise to M5 through stacked vias. Core M4 straps were tried and left
+out, because their vias cut the M2 to M5 stacks of the rails beneath them and
+left those rails floating.
+
+The top joins the partitions' M5 pins with M6 straps (0.288 um, a pair every
+5.4 um) and carries M7 (0.544 um, 10.8 um pitch) and an M8 and M9 mesh
+(1.6 um, 21.6 um pitch) that the bumps feed. The M6 to M7 vias use a cut
+pitch of 0.078 um and the M8 to M9 vias 0.114 um, to keep them inside the
+deck's via spacing.
+
+IR budget
+~~~~~~~~~
+
+The 3% static drop per rail is split as 1% (7 mV at the typical 0.7 V) inside
+a partition and 2% in the top. Inside a partition the current is fed into
+every M5 strap by the top's M6 straps at a 5.4 um pitch, so the longest path
+is half a rail segment between two straps of its net. An SRAM draws 3 mW,
+which is 4.3 mA over three strap pairs, and its drop stays under 1 mV. A row
+segment of 5.4 um carries a few microamperes, which drops far less than 1 mV
+on a 0.018 um M2 rail at about 46 ohm/um. We therefore expect the partition's
+share to be met with margin. The top's share depends on the bump pitch and is
+judged by the sign-off IR check.
+
+
+Taps and rows
+-------------
+
+Taps (``TAPCELL_ASAP7_75t_R``) are inserted every 25 um in a checkerboard,
+and the same cell is used as endcap. Partitions remove rows narrower than
+14 um. In the top, channel rows are 9.9 um wide and keep their endcaps, which
+are taps.

@@ -1,0 +1,61 @@
+set_thread_count $::env(THREADS)
+read_db $::env(BUILD_DIR)/floorplan.odb
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+if {$::env(LEVEL) ne "bre_top"} {
+  # PARTITION GRID
+  # The M5 straps are the partition supply pins that the top joins from M6.
+  # M4 carries supply only on the SRAMs. Core M4 straps cut the M2 to M5 via
+  # stacks of the rails beneath them and leave those rails floating
+  # (PDN-0179), so the rails rise straight to M5.
+  define_pdn_grid -name core -voltage_domains CORE -pins M5
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2 \
+    -extend_to_boundary
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+
+  # SRAM GRID
+  # The SRAM supply is on horizontal M4 bars, which the M5 straps cross.
+  define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 \
+    -halo {2.16 2.16 2.16 2.16}
+  add_pdn_connect -grid sram -layers {M4 M5}
+} else {
+  # TOP GRID
+  # M6 and M7 straps join the partitions' M5 pins and the top's own rails,
+  # and the M8 and M9 mesh carries the supply from the bumps. The via cut
+  # pitches keep V6 and V8 arrays inside the deck's spacing rules.
+  define_pdn_grid -name core -voltage_domains CORE -pins M9
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.6
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+  # PARTITION CONNECTION
+  define_pdn_grid -name partitions -voltage_domains CORE -macro \
+    -cells {bre_slice bre_search} -halo {0 0 0 0}
+  add_pdn_connect -grid partitions -layers {M5 M6}
+}
+
+pdngen
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+write_db $::env(BUILD_DIR)/pdn.odb
