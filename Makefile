@@ -32,7 +32,7 @@ synth: $(BUILD_DIR)/synth.v
 
 $(BUILD_DIR)/synth.v: FORCE $(SYNTH_LIB_FILES)
 	@mkdir -p $(BUILD_DIR)
-	$(STAGE) $(BUILD_DIR)/synth.key $@ "$(LEVEL) $(PARAMS) $(ABC_DELAY)" $(ABC_SCRIPT) $(RTL_FILES) flow/synth.tcl designs/$(LEVEL).json -- \
+	$(STAGE) $(BUILD_DIR)/synth.key $@ "$(LEVEL) $(PARAMS) $(ABC_DELAY)" $(ABC_SCRIPT) $(RTL_FILES) flow/synth.tcl flow/abc.script designs/$(LEVEL).json -- \
 	  env LEVEL=$(LEVEL) OUT_DIR=$(BUILD_DIR) KIT_DIR=$(LIB_CACHE) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    THREADS=$(THREADS) PARAMS="$(PARAMS)" ABC_DELAY="$(ABC_DELAY)" ABC_SCRIPT="$(ABC_SCRIPT)" RTL_FILES="$(RTL_FILES)" \
 	    yosys -q -l $(BUILD_DIR)/synth.log -c flow/synth.tcl

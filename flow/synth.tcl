@@ -107,10 +107,14 @@ puts $handle "set_driving_cell BUFx2_ASAP7_75t_[lindex $vt_tags 0]"
 puts $handle "set_load 3.898"
 close $handle
 
-set abc_args [list -D $abc_delay -constr $constraints]
+# The stock script's area rewriting (dc2) folds the Kogge-Stone carry trees
+# back into ripple chains, which cost a slice lane 110 ps after placement.
+# Our script maps the structure as techmap built it.
+set abc_script [file normalize flow/abc.script]
 if {[info exists ::env(ABC_SCRIPT)] && $::env(ABC_SCRIPT) ne ""} {
-    lappend abc_args -script $::env(ABC_SCRIPT)
+    set abc_script $::env(ABC_SCRIPT)
 }
+set abc_args [list -D $abc_delay -constr $constraints -script $abc_script]
 foreach lib $cell_libs {
     lappend abc_args -liberty $lib
 }

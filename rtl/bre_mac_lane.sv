@@ -16,9 +16,9 @@ module bre_mac_lane (
     input  logic [5:0]         peak1_h,
     input  logic [5:0]         peak1_v,
 
-    // selected port, one cycle after issue
-    input  logic signed [15:0] sample_re,
-    input  logic signed [15:0] sample_im,
+    // first select level, in the issue cycle
+    input  logic [3:0][31:0]   quarter_sample,
+    input  logic [1:0]         quarter_index,
 
     // product stage
     input  logic               product_first,
@@ -28,6 +28,9 @@ module bre_mac_lane (
     output logic [35:0]        sum_im
 );
 
+    logic [31:0] sample;
+    logic signed [15:0] sample_re;
+    logic signed [15:0] sample_im;
     logic        active;
     logic        active_issue;
     logic        active_select;
@@ -119,6 +122,17 @@ module bre_mac_lane (
         twiddle_re <= table_re;
         twiddle_im <= table_im;
     end
+
+    // SECOND SELECT LEVEL
+    // Each lane registers its own copy of the selected port behind its own
+    // clock gate. A shared register would fan out to every multiplier of the
+    // slice, and synthesis merges equal registers on one clock.
+    always_ff @(posedge lane_clk) begin
+        sample <= quarter_sample[quarter_index];
+    end
+
+    assign sample_re = sample[15:0];
+    assign sample_im = sample[31:16];
 
     // MULTIPLIER, FIRST STAGE
     // A full 16 x 16 product does not fit in one cycle, so each twiddle is split into

@@ -255,6 +255,16 @@ module bre_search (
         .L (flag_source)
     );
 
+    // The resizer leaves a tie's net alone, so a kept buffer takes the 256
+    // column loads and the placement flow can build a tree behind it.
+    logic flag_write;
+
+    (* keep *)
+    BUFx2_ASAP7_75t_R u_flag_buffer (
+        .A (flag_source),
+        .Y (flag_write)
+    );
+
     bre_search_header u_header (
         .clk          (clk),
         .scan_en      (scan_en),
@@ -262,7 +272,7 @@ module bre_search (
         .write_slot   (active_slot),
         .write_peak0  (peak0_beam),
         .write_peak1  (peak1_beam),
-        .write_flag   (flag_source),
+        .write_flag   (flag_write),
         .read_slot    (header_slot),
         .read_match   (header_match),
         .read_peak0   (header_peak0),

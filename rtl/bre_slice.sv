@@ -1,6 +1,6 @@
 // Antenna-group slice: stores 16 ports of each snapshot and forms their partial beam sums.
 module bre_slice #(
-    parameter int LANES = 3
+    parameter int LANES = 2
 ) (
     input  logic         clk,
     input  logic         rst_n,
@@ -36,7 +36,6 @@ module bre_slice #(
     logic [3:0]             read;
     logic [7:0]             read_slot;
     logic [3:0][31:0]       quarter_sample;
-    logic [31:0]            sample;
 
     logic                   zoom_start;
     logic [5:0]             peak0_h;
@@ -81,11 +80,6 @@ module bre_slice #(
             .port        (issue_port[1:0]),
             .sample      (quarter_sample[m])
         );
-    end
-
-    // SECOND SELECT LEVEL
-    always_ff @(posedge clk) begin
-        sample <= quarter_sample[issue_port[3:2]];
     end
 
     // ZOOM INPUT REGISTER
@@ -146,8 +140,8 @@ module bre_slice #(
             .peak0_v       (peak0_v),
             .peak1_h       (peak1_h),
             .peak1_v       (peak1_v),
-            .sample_re     (sample[15:0]),
-            .sample_im     (sample[31:16]),
+            .quarter_sample (quarter_sample),
+            .quarter_index  (issue_port[3:2]),
             .product_first (product_first),
             .product_last  (product_last),
             .sum_re        (sum_re[l]),

@@ -18,6 +18,15 @@ module ICGx1_ASAP7_75t_R (
 
 endmodule
 
+module BUFx2_ASAP7_75t_R (
+    input  logic A,
+    output logic Y
+);
+
+    assign Y = A;
+
+endmodule
+
 module TIELOx1_ASAP7_75t_R (
     output logic L
 );

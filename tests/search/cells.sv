@@ -24,3 +24,12 @@ module TIELOx1_ASAP7_75t_R (
     assign L = 1'b0;
 
 endmodule
+
+module BUFx2_ASAP7_75t_R (
+    input  logic A,
+    output logic Y
+);
+
+    assign Y = A;
+
+endmodule
