@@ -506,7 +506,8 @@ Both revisions are designed in now.
   and its read bit), the top's pipeline flops for bit 16 of ``res_data`` and a
   kept tie cell at its source, so the revision only rewires that source.
 * Rounding: the rounding stage is the slice's partial output register. That
-  stage holds only the lane select and the wire from the accumulator and must
+  stage holds only the wire from the head of the lanes' holding registers,
+  which shift towards lane 0 while a round drains, and must
   keep at least 400 ps of setup slack at the slow corner in every placed run,
   because round to nearest, ties to even on both components needs about 350 ps
   and about 180 cells.

@@ -24,6 +24,11 @@ module bre_mac_lane (
     input  logic               product_first,
     input  logic               product_last,
 
+    // drain chain towards lane 0
+    input  logic               shift,
+    input  logic [35:0]        shift_re,
+    input  logic [35:0]        shift_im,
+
     output logic [35:0]        sum_re,
     output logic [35:0]        sum_im
 );
@@ -88,7 +93,7 @@ module bre_mac_lane (
         end
     end
 
-    assign lane_enable = active | active_issue | active_select | active_multiply | active_product;
+    assign lane_enable = active | active_issue | active_select | active_multiply | active_product | shift;
 
     bre_clock_gate u_lane_gate (
         .clk         (clk),
@@ -179,6 +184,9 @@ module bre_mac_lane (
         if (active_product & product_last) begin
             held_re <= total_re;
             held_im <= total_im;
+        end else if (shift) begin
+            held_re <= shift_re;
+            held_im <= shift_im;
         end
     end
 

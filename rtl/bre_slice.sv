@@ -55,6 +55,7 @@ module bre_slice #(
     logic                   product_zoom;
     logic [4:0]             product_base;
 
+    logic                   drain_shift;
     logic [LANES-1:0][35:0] sum_re;
     logic [LANES-1:0][35:0] sum_im;
 
@@ -144,6 +145,9 @@ module bre_slice #(
             .quarter_index  (issue_port[3:2]),
             .product_first (product_first),
             .product_last  (product_last),
+            .shift         (drain_shift),
+            .shift_re      ((l + 1 < LANES) ? sum_re[(l + 1) % LANES] : 36'd0),
+            .shift_im      ((l + 1 < LANES) ? sum_im[(l + 1) % LANES] : 36'd0),
             .sum_re        (sum_re[l]),
             .sum_im        (sum_im[l])
         );
@@ -158,8 +162,9 @@ module bre_slice #(
         .round_done (product_valid & product_last),
         .round_zoom (product_zoom),
         .round_base (product_base),
-        .sum_re     (sum_re),
-        .sum_im     (sum_im),
+        .head_re    (sum_re[0]),
+        .head_im    (sum_im[0]),
+        .shift      (drain_shift),
         .part_valid (part_valid),
         .part_zoom  (part_zoom),
         .part_beam  (part_beam),

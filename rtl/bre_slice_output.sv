@@ -8,8 +8,9 @@ module bre_slice_output #(
     input  logic                   round_done,
     input  logic                   round_zoom,
     input  logic [4:0]             round_base,
-    input  logic [LANES-1:0][35:0] sum_re,
-    input  logic [LANES-1:0][35:0] sum_im,
+    input  logic [35:0]            head_re,   // lane 0 of the drain chain
+    input  logic [35:0]            head_im,
+    output logic                   shift,
 
     output logic                   part_valid,
     output logic                   part_zoom,
@@ -21,11 +22,8 @@ module bre_slice_output #(
     logic        drain_valid;
     logic        drain_zoom;
     logic [1:0]  drain_lane;
-    logic [LANES-1:0] drain_pick;   // one-hot copy of drain_lane for the output mux
     logic [4:0]  drain_beam;
     logic        drain_last;
-    logic [35:0] lane_re;
-    logic [35:0] lane_im;
 
     // LANE SEQUENCE
     assign drain_last = (drain_lane == 2'(LANES - 1)) | (drain_beam == 5'd31);
@@ -35,27 +33,24 @@ module bre_slice_output #(
             drain_valid <= 1'b0;
             drain_zoom  <= 1'b0;
             drain_lane  <= 2'd0;
-            drain_pick  <= '0;
             drain_beam  <= 5'd0;
         end else if (round_done) begin
             drain_valid <= 1'b1;
             drain_zoom  <= round_zoom;
             drain_lane  <= 2'd0;
-            drain_pick  <= LANES'(1);
             drain_beam  <= round_base;
         end else if (drain_valid) begin
             if (drain_last) begin
                 drain_valid <= 1'b0;
             end else begin
                 drain_lane <= drain_lane + 2'd1;
-                drain_pick <= drain_pick << 1;
                 drain_beam <= drain_beam + 5'd1;
             end
         end
     end
 
     // OUTPUT REGISTER
-    // This stage holds only the lane select and the bit select of the sum, because the
+    // This stage holds only the bit select of lane 0's sum, because the
     // rounding revision adds about 350 ps here.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -69,19 +64,13 @@ module bre_slice_output #(
         end
     end
 
-    // The one-hot select keeps this stage to a single AND-OR level.
-    always_comb begin
-        lane_re = '0;
-        lane_im = '0;
-        for (int lane = 0; lane < LANES; lane++) begin
-            lane_re = lane_re | (sum_re[lane] & {36{drain_pick[lane]}});
-            lane_im = lane_im | (sum_im[lane] & {36{drain_pick[lane]}});
-        end
-    end
+    // The lanes' holding registers shift towards lane 0 while the round
+    // drains, so this stage holds no select at all.
+    assign shift = drain_valid & !drain_last;
 
     always_ff @(posedge clk) begin
-        part_re <= lane_re[35:12];
-        part_im <= lane_im[35:12];
+        part_re <= head_re[35:12];
+        part_im <= head_im[35:12];
     end
 
 endmodule
