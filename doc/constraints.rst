@@ -114,7 +114,7 @@ Resets
 the first flop of its synchronizer, because ``test_mode`` is 0. The SDC bounds
 that path to 943 ps with ``set_max_delay -ignore_clock_latency`` and removes
 its hold check. A pin edge therefore reaches the synchronizer within one
-cycle, and the minimum reset length of 4 cycles still holds there. In
+cycle, and the minimum reset length of 5 cycles still holds there. In
 ``shift`` the synchronizers are bypassed, and the tester drives both pins
 like any other input.
 

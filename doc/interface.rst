@@ -313,8 +313,8 @@ The partitions take their reset synchronously from the top and are clocked by
      - start command
    * - ``zoom_valid``, ``zoom_peak0_h``, ``zoom_peak0_v``, ``zoom_peak1_h``, ``zoom_peak1_v``
      - in
-     - 1, 6, 6, 6, 6
-     - zoom starts
+     - 1, 3, 2, 3, 2
+     - zoom starts, high bits (see below)
    * - ``part_valid``, ``part_zoom``, ``part_beam``, ``part_re``, ``part_im``
      - out
      - 1, 1, 5, 24, 24
@@ -347,8 +347,8 @@ The partitions take their reset synchronously from the top and are clocked by
      - partial sums of slice N
    * - ``zoom_valid``, ``zoom_peak0_h``, ``zoom_peak0_v``, ``zoom_peak1_h``, ``zoom_peak1_v``
      - out
-     - 1, 6, 6, 6, 6
-     - zoom starts, registered
+     - 1, 3, 2, 3, 2
+     - zoom starts, high bits, registered
    * - ``res_valid``, ``res_ready``, ``res_last``, ``res_data``
      - out, in, out, out
      - 1, 1, 1, 128
@@ -361,6 +361,14 @@ The partitions take their reset synchronously from the top and are clocked by
      - out
      - 1
      - partial streams disagree in this cycle, registered
+
+The zoom pins carry only the bits of each zoom start that vary. For a peak at
+beam 8v + h the start is H0 = 8 (h - 1) + 5 and V0 = 16 (v - 1) + 10 (modulo
+64), so its low bits are always 101 in H and 1010 in V. ``zoom_peakN_h`` is
+H0 bits 5:3, that is (h - 1) mod 8, and ``zoom_peakN_v`` is V0 bits 5:4, that
+is (v - 1) mod 4. The slice restores the constant bits. A partition pin that
+never changes would have no arc in the timing views and would leave the top's
+repeater flops unconstrained.
 
 The search relies on two rules of the top. Start commands carry consecutive
 slots modulo 256, so its record queue is a count and a head slot. Its inputs

@@ -10,10 +10,10 @@ module bre_search_peaks (
     output logic [4:0]  peak0_beam,
     output logic [4:0]  peak1_beam,
     output logic        zoom_valid,
-    output logic [5:0]  zoom_peak0_h,
-    output logic [5:0]  zoom_peak0_v,
-    output logic [5:0]  zoom_peak1_h,
-    output logic [5:0]  zoom_peak1_v
+    output logic [2:0]  zoom_peak0_h,
+    output logic [1:0]  zoom_peak0_v,
+    output logic [2:0]  zoom_peak1_h,
+    output logic [1:0]  zoom_peak1_v
 );
 
     // TOP TWO
@@ -86,10 +86,10 @@ module bre_search_peaks (
 
     always_ff @(posedge clk) begin
         if (peak_valid) begin
-            zoom_peak0_h <= {peak0_beam[2:0] - 3'd1, 3'b101};
-            zoom_peak0_v <= {peak0_beam[4:3] - 2'd1, 4'b1010};
-            zoom_peak1_h <= {peak1_beam[2:0] - 3'd1, 3'b101};
-            zoom_peak1_v <= {peak1_beam[4:3] - 2'd1, 4'b1010};
+            zoom_peak0_h <= peak0_beam[2:0] - 3'd1;
+            zoom_peak0_v <= peak0_beam[4:3] - 2'd1;
+            zoom_peak1_h <= peak1_beam[2:0] - 3'd1;
+            zoom_peak1_v <= peak1_beam[4:3] - 2'd1;
         end
     end
 

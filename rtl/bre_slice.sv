@@ -20,10 +20,10 @@ module bre_slice #(
     input  logic [7:0]   cmd_slot,
 
     input  logic         zoom_valid,
-    input  logic [5:0]   zoom_peak0_h,
-    input  logic [5:0]   zoom_peak0_v,
-    input  logic [5:0]   zoom_peak1_h,
-    input  logic [5:0]   zoom_peak1_v,
+    input  logic [2:0]   zoom_peak0_h,  // zoom start bits 5:3 in H
+    input  logic [1:0]   zoom_peak0_v,  // zoom start bits 5:4 in V
+    input  logic [2:0]   zoom_peak1_h,
+    input  logic [1:0]   zoom_peak1_v,
 
     output logic         part_valid,
     output logic         part_zoom,
@@ -94,10 +94,10 @@ module bre_slice #(
 
     always_ff @(posedge clk) begin
         if (zoom_valid) begin
-            peak0_h <= zoom_peak0_h;
-            peak0_v <= zoom_peak0_v;
-            peak1_h <= zoom_peak1_h;
-            peak1_v <= zoom_peak1_v;
+            peak0_h <= {zoom_peak0_h, 3'b101};
+            peak0_v <= {zoom_peak0_v, 4'b1010};
+            peak1_h <= {zoom_peak1_h, 3'b101};
+            peak1_v <= {zoom_peak1_v, 4'b1010};
         end
     end
 

@@ -239,13 +239,13 @@ module bre_top #(
 
     // ZOOM BUS
 
-    // Zoom bundle: {peak0_h, peak0_v, peak1_h, peak1_v}
+    // Zoom bundle: {peak0_h[2:0], peak0_v[1:0], peak1_h[2:0], peak1_v[1:0]}
     logic        search_zoom_valid;
-    logic [23:0] search_zoom;
+    logic [9:0]  search_zoom;
     logic        zoom01_valid;
-    logic [23:0] zoom01;
+    logic [9:0]  zoom01;
     logic        zoom23_valid;
-    logic [23:0] zoom23;
+    logic [9:0]  zoom23;
 
     generate
         if (ZOOM_STAGES == 1) begin : g_zoom_repeater
@@ -290,10 +290,10 @@ module bre_top #(
         .cmd_valid    (cmd01_valid),
         .cmd_slot     (cmd01_slot),
         .zoom_valid   (zoom01_valid),
-        .zoom_peak0_h (zoom01[23:18]),
-        .zoom_peak0_v (zoom01[17:12]),
-        .zoom_peak1_h (zoom01[11:6]),
-        .zoom_peak1_v (zoom01[5:0]),
+        .zoom_peak0_h (zoom01[9:7]),
+        .zoom_peak0_v (zoom01[6:5]),
+        .zoom_peak1_h (zoom01[4:2]),
+        .zoom_peak1_v (zoom01[1:0]),
         .part_valid   (slice_part_valid[0]),
         .part_zoom    (slice_part[0][53]),
         .part_beam    (slice_part[0][52:48]),
@@ -315,10 +315,10 @@ module bre_top #(
         .cmd_valid    (cmd01_valid),
         .cmd_slot     (cmd01_slot),
         .zoom_valid   (zoom01_valid),
-        .zoom_peak0_h (zoom01[23:18]),
-        .zoom_peak0_v (zoom01[17:12]),
-        .zoom_peak1_h (zoom01[11:6]),
-        .zoom_peak1_v (zoom01[5:0]),
+        .zoom_peak0_h (zoom01[9:7]),
+        .zoom_peak0_v (zoom01[6:5]),
+        .zoom_peak1_h (zoom01[4:2]),
+        .zoom_peak1_v (zoom01[1:0]),
         .part_valid   (slice_part_valid[1]),
         .part_zoom    (slice_part[1][53]),
         .part_beam    (slice_part[1][52:48]),
@@ -340,10 +340,10 @@ module bre_top #(
         .cmd_valid    (cmd23_valid),
         .cmd_slot     (cmd23_slot),
         .zoom_valid   (zoom23_valid),
-        .zoom_peak0_h (zoom23[23:18]),
-        .zoom_peak0_v (zoom23[17:12]),
-        .zoom_peak1_h (zoom23[11:6]),
-        .zoom_peak1_v (zoom23[5:0]),
+        .zoom_peak0_h (zoom23[9:7]),
+        .zoom_peak0_v (zoom23[6:5]),
+        .zoom_peak1_h (zoom23[4:2]),
+        .zoom_peak1_v (zoom23[1:0]),
         .part_valid   (slice_part_valid[2]),
         .part_zoom    (slice_part[2][53]),
         .part_beam    (slice_part[2][52:48]),
@@ -365,10 +365,10 @@ module bre_top #(
         .cmd_valid    (cmd23_valid),
         .cmd_slot     (cmd23_slot),
         .zoom_valid   (zoom23_valid),
-        .zoom_peak0_h (zoom23[23:18]),
-        .zoom_peak0_v (zoom23[17:12]),
-        .zoom_peak1_h (zoom23[11:6]),
-        .zoom_peak1_v (zoom23[5:0]),
+        .zoom_peak0_h (zoom23[9:7]),
+        .zoom_peak0_v (zoom23[6:5]),
+        .zoom_peak1_h (zoom23[4:2]),
+        .zoom_peak1_v (zoom23[1:0]),
         .part_valid   (slice_part_valid[3]),
         .part_zoom    (slice_part[3][53]),
         .part_beam    (slice_part[3][52:48]),
@@ -413,10 +413,10 @@ module bre_top #(
         .part3_re        (search_part[3][47:24]),
         .part3_im        (search_part[3][23:0]),
         .zoom_valid      (search_zoom_valid),
-        .zoom_peak0_h    (search_zoom[23:18]),
-        .zoom_peak0_v    (search_zoom[17:12]),
-        .zoom_peak1_h    (search_zoom[11:6]),
-        .zoom_peak1_v    (search_zoom[5:0]),
+        .zoom_peak0_h    (search_zoom[9:7]),
+        .zoom_peak0_v    (search_zoom[6:5]),
+        .zoom_peak1_h    (search_zoom[4:2]),
+        .zoom_peak1_v    (search_zoom[1:0]),
         .res_valid       (search_res_valid),
         .res_ready       (search_res_ready),
         .res_last        (search_res_last),

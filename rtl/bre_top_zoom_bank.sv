@@ -4,9 +4,9 @@ module bre_top_zoom_bank (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        in_valid,
-    input  logic [23:0] in_start,
+    input  logic [9:0]  in_start,
     output logic        valid,
-    output logic [23:0] start
+    output logic [9:0]  start
 );
 
     always_ff @(posedge clk) begin

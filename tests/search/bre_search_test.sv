@@ -29,10 +29,10 @@ module bre_search_test;
     logic [3:0][23:0]  part_re;
     logic [3:0][23:0]  part_im;
     logic              zoom_valid;
-    logic [5:0]        zoom_peak0_h;
-    logic [5:0]        zoom_peak0_v;
-    logic [5:0]        zoom_peak1_h;
-    logic [5:0]        zoom_peak1_v;
+    logic [2:0]        zoom_peak0_h;
+    logic [1:0]        zoom_peak0_v;
+    logic [2:0]        zoom_peak1_h;
+    logic [1:0]        zoom_peak1_v;
     logic              res_valid;
     logic              res_ready;
     logic              res_last;
@@ -206,7 +206,8 @@ module bre_search_test;
                     fail($sformatf("zoom %0d latency %0d edges from the pins, expected 8", zoom_index, latency));
                 end
             end
-            if ({zoom_peak0_h, zoom_peak0_v, zoom_peak1_h, zoom_peak1_v} !== zooms[zoom_index]) begin
+            if ({zoom_peak0_h, zoom_peak0_v, zoom_peak1_h, zoom_peak1_v} !== {zooms[zoom_index][23:21], zooms[zoom_index][17:16],
+                                                                    zooms[zoom_index][11:9], zooms[zoom_index][5:4]}) begin
                 fail($sformatf("zoom %0d: %h, expected %h", zoom_index,
                                {zoom_peak0_h, zoom_peak0_v, zoom_peak1_h, zoom_peak1_v}, zooms[zoom_index]));
             end

@@ -20,10 +20,10 @@ module bre_slice_tb;
     logic         cmd_valid = 1'b0;
     logic [7:0]   cmd_slot = 8'd0;
     logic         zoom_valid = 1'b0;
-    logic [5:0]   zoom_peak0_h = 6'd0;
-    logic [5:0]   zoom_peak0_v = 6'd0;
-    logic [5:0]   zoom_peak1_h = 6'd0;
-    logic [5:0]   zoom_peak1_v = 6'd0;
+    logic [2:0]   zoom_peak0_h = 3'd0;
+    logic [1:0]   zoom_peak0_v = 2'd0;
+    logic [2:0]   zoom_peak1_h = 3'd0;
+    logic [1:0]   zoom_peak1_v = 2'd0;
     logic         part_valid;
     logic         part_zoom;
     logic [4:0]   part_beam;
@@ -177,7 +177,8 @@ module bre_slice_tb;
             // zoom starts from the search
             if (cycle == zoom_due) begin
                 zoom_valid = 1'b1;
-                {zoom_peak0_h, zoom_peak0_v, zoom_peak1_h, zoom_peak1_v} = setups[zoom_sent][23:0];
+                {zoom_peak0_h, zoom_peak0_v, zoom_peak1_h, zoom_peak1_v} = {setups[zoom_sent][23:21], setups[zoom_sent][17:16],
+                                                              setups[zoom_sent][11:9], setups[zoom_sent][5:4]};
                 zoom_sent++;
             end
 

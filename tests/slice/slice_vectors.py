@@ -60,7 +60,7 @@ def main():
     for index in range(SNAPSHOTS):
         ports = snapshot_ports(index, rng)
         beats += [f"{beat_word(ports, beat):0128x}" for beat in range(4)]
-        peaks = [(rng.randrange(64), rng.randrange(64)) for _ in range(2)]
+        peaks = [(8 * rng.randrange(8) + 5, 16 * rng.randrange(4) + 10) for _ in range(2)]
         word = SLOTS[index] << 24
         for number, (start_h, start_v) in enumerate(peaks):
             word |= (start_h << (18 - 12 * number)) | (start_v << (12 - 12 * number))

@@ -27,10 +27,10 @@ module bre_search (
     input  logic [23:0]  part3_re,
     input  logic [23:0]  part3_im,
     output logic         zoom_valid,
-    output logic [5:0]   zoom_peak0_h,
-    output logic [5:0]   zoom_peak0_v,
-    output logic [5:0]   zoom_peak1_h,
-    output logic [5:0]   zoom_peak1_v,
+    output logic [2:0]   zoom_peak0_h,
+    output logic [1:0]   zoom_peak0_v,
+    output logic [2:0]   zoom_peak1_h,
+    output logic [1:0]   zoom_peak1_v,
     output logic         res_valid,
     input  logic         res_ready,
     output logic         res_last,
@@ -107,10 +107,10 @@ module bre_search (
             end else if (zoom_wait == 1) begin
                 zoom_wait <= 0;
                 zoom_valid <= 1'b1;
-                zoom_peak0_h <= current_slot[5:0];
-                zoom_peak0_v <= current_slot[7:2] ^ 6'h15;
-                zoom_peak1_h <= ~current_slot[5:0];
-                zoom_peak1_v <= current_slot[6:1] ^ 6'h2a;
+                zoom_peak0_h <= current_slot[2:0];
+                zoom_peak0_v <= current_slot[4:3] ^ 2'h1;
+                zoom_peak1_h <= ~current_slot[2:0];
+                zoom_peak1_v <= current_slot[6:5] ^ 2'h2;
             end
 
             if (part_q[0][6]) begin

@@ -12,10 +12,10 @@ module bre_slice (
     input  logic         cmd_valid,
     input  logic [7:0]   cmd_slot,
     input  logic         zoom_valid,
-    input  logic [5:0]   zoom_peak0_h,
-    input  logic [5:0]   zoom_peak0_v,
-    input  logic [5:0]   zoom_peak1_h,
-    input  logic [5:0]   zoom_peak1_v,
+    input  logic [2:0]   zoom_peak0_h,
+    input  logic [1:0]   zoom_peak0_v,
+    input  logic [2:0]   zoom_peak1_h,
+    input  logic [1:0]   zoom_peak1_v,
     output logic         part_valid,
     output logic         part_zoom,
     output logic [4:0]   part_beam,
@@ -71,7 +71,7 @@ module bre_slice (
         cmd_q <= cmd_valid;
         cmd_slot_q <= cmd_slot;
         zoom_q <= zoom_valid;
-        zoom_start_q <= {zoom_peak0_h, zoom_peak0_v, zoom_peak1_h, zoom_peak1_v};
+        zoom_start_q <= {14'd0, zoom_peak0_h, zoom_peak0_v, zoom_peak1_h, zoom_peak1_v};
         if (!rst_q || !reset_seen) begin
             hold_valid <= 1'b0;
             last_write <= -100;

@@ -131,7 +131,7 @@ module bre_top_unit_tb;
         for (int k = 0; k < 4; k++) begin
             sums[k] = fold(model_beats[k]);
         end
-        zoom_start = {slot[5:0], slot[7:2] ^ 6'h15, ~slot[5:0], slot[6:1] ^ 6'h2a};
+        zoom_start = {14'd0, slot[2:0], slot[4:3] ^ 2'h1, ~slot[2:0], slot[6:5] ^ 2'h2};
         expect_queue.push_back({96'd0, slot, 7'd0, slot[0], 3'd0, sums[1][4:0], 3'd0, sums[0][4:0]});
         expect_queue.push_back({8'd0, sums[3], 8'd0, sums[2], 8'd0, sums[1], 8'd0, sums[0]});
         expect_queue.push_back({8'd0, sums[3] ^ zoom_start, 8'd0, sums[2] ^ zoom_start, 8'd0, sums[1] ^ zoom_start, 8'd0, sums[0] ^ zoom_start});
