@@ -65,6 +65,8 @@ ci:
 	python3 -m pytest -q tests/
 	$(MAKE) early
 	$(MAKE) check_floorplan LEVEL=bre_slice
+	python3 scripts/check_flag_path.py build/bre_search/synth.v
+	scripts/turnaround.sh
 
 # Partitions first, since the top reads their views and their own runs.
 signoff:

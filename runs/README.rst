@@ -1,0 +1,134 @@
+Runs
+====
+
+Each row is one run of the flow from synthesis to placement. Timing is at SS
+(0.63 V, 100 C) after placement, with estimated wires, ideal clocks, scan
+flops, clock gates, 5% derates and the SDC's uncertainty, before any
+``repair_timing``. Hold is the worst hold slack at SS. Overflow is the total
+of global routing with a layer adjustment of 0.3. No run has reached detailed
+routing, so there is no DRC count yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - ``trial_place``
+     - ``bre_slice`` (3 lanes)
+     - placed
+     - -246
+     - -48.7
+     - 38
+     - 0
+     - not run
+     - 9,519
+     - `trial_place.rst`
+   * - ``trial_place``
+     - ``bre_search``
+     - placed
+     - -73
+     - -1.05
+     - 38
+     - 0
+     - not run
+     - 8,597
+     - `trial_place.rst`
+   * - ``exp_l2``
+     - ``bre_slice``
+     - placed
+     - -191
+     - -23.1
+     - 32
+     - 0
+     - not run
+     - 8,448
+     - `abc_script.rst`
+   * - ``exp_keep``
+     - ``bre_slice``
+     - placed
+     - -81
+     - -2.90
+     - 30
+     - 0
+     - not run
+     - 8,391
+     - `abc_script.rst`
+   * - ``exp_spd``
+     - ``bre_slice``
+     - placed
+     - -84
+     - -4.38
+     - 37
+     - 0
+     - not run
+     - 8,761
+     - `abc_script.rst`
+   * - ``exp_a``
+     - ``bre_slice``
+     - placed
+     - -41
+     - -0.63
+     - 33
+     - 0
+     - not run
+     - 8,348
+     - `lane_register.rst`
+   * - ``place_r1``
+     - ``bre_slice``
+     - placed
+     - -30
+     - -0.80
+     - 33
+     - 0
+     - not run
+     - 8,411
+     - `place_r1.rst`
+   * - ``place_r1``
+     - ``bre_search``
+     - placed
+     - 0
+     - 0
+     - 38
+     - 0
+     - not run
+     - 8,597
+     - `place_r1.rst`
+
+Areas include the four SRAMs of each partition (5,618 um2).
+
+Function runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - result
+   * - ``signoff run --only lock,design,bench`` at the top
+     - nine bench runs on the RTL
+     - 12 of 12 items pass, ``bench_snapshot_cycles`` 369 at 3 lanes, 529 at 2
+   * - ``signoff run --only mutants`` at the top
+     - 50 drawn mutants
+     - 2 of 2 items pass, 442 s, four survivors (below)
+   * - ``make turnaround``
+     - workload at every repeater setting
+     - turnaround 13 to 15 cycles, period 527 to 529 cycles, every record equal to the model's
+
+Mutant survivors at the top, each still owed a better test:
+
+- ``u_slice1.peak1_v[1]`` stuck at 1. Bit 1 of every zoom start in V is 1,
+  because (16v - 6) mod 64 is 10, 26, 42 or 58, so no input can show it.
+- Bit 4 of the header file's peak-1 read in row group 4 stuck at 0. No case
+  puts a second peak at beam 16 or above into slots 64 to 79.
+- Bit 25 of the ``SNAPSHOTS`` counter stuck at 0, which needs 2^25 snapshots.
+- The lane clock gate's enable with ``active_multiply`` inverted. At the end
+  of a phase ``active_product`` still holds the gate open in that cycle.
