@@ -513,6 +513,84 @@ Both revisions are designed in now.
   and about 180 cells.
 
 
+Sizes and floorplan
+-------------------
+
+Lanes
+~~~~~
+
+The trial synthesis counted the slice at each lane count, and the lane count
+was set to bring the slice nearest the planned 23,000 placed cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - synthesized cells
+     - placed cells (taps left out)
+     - period at T = 15
+   * - 1
+     - 9,746
+     - not placed
+     - 1040 cycles
+   * - 2
+     - 17,082
+     - 19,762
+     - 529 cycles
+   * - 3
+     - 23,423
+     - about 30,000
+     - 369 cycles
+
+``LANES`` is 2. The period of 529 cycles then meets the requirement of 530
+with a turnaround of 15, and the turnaround must not exceed 16 at two lanes.
+The counts of the other levels against their estimates are 14,269 synthesized
+and 15,589 placed cells for the search (estimate 20,000) and 8,187
+synthesized cells of its own for the top (estimate 11,000).
+
+Outline
+~~~~~~~
+
+Each partition is sized from its synthesized cell area and its four SRAMs at
+the starting utilization (48% for a slice, 44% for the search), with one die
+height for all five. The derivation, the SRAM positions and the pin budgets of
+the edges are in the Floorplan note. The result from the trial placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - partition die (slice and search)
+     - 148.608 x 133.920 um
+   * - partition core
+     - 145.152 x 129.600 um
+   * - utilization at floorplan
+     - slice 47.7%, search 44.2%
+   * - channels between partitions
+     - 9.936 um (four)
+   * - top regions
+     - west 19.872 um, east 9.936 um
+   * - strip
+     - 812.592 x 138.240 um (5.9:1)
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's port budgets are the requirements' (425 ps in on snapshots, 380 ps
+out on results, 850 ps each way on AXI4-Lite), counted from the mean clock
+arrival at the registers. Partition pins are registered on both sides of a
+channel, so their budgets are built from a repeater flop and the wire across
+the channel. The derivation is in the Constraints note, section Partition
+ports.
+
+IR split
+~~~~~~~~
+
+The 3% static drop per rail is shared out as 1% inside a partition and 2% in
+the top, as the Power section states.
+
+
 Power
 -----
 
