@@ -43,7 +43,9 @@ module bre_top #(
     logic core_sync_rst_n;
     logic axil_sync_rst_n;
     logic rst_pipe_west_q;      // west region
-    logic rst_pipe_channel_q;   // channel, drives the partitions
+    logic rst_pipe_channel_q;   // channel stage of the top's own logic
+    logic partition_rst_n_01;   // channel stage in u_bank01, slices 0 and 1
+    logic partition_rst_n_23;   // channel stage in u_bank23, search and slices 2 and 3
     logic core_rst_n;
     logic core_in_reset;        // STATUS[0], in step with the core registers
 
@@ -76,6 +78,17 @@ module bre_top #(
     logic core_ports_live;
 
     assign core_ports_live = core_sync_rst_n & rst_pipe_west_q & rst_pipe_channel_q & core_rst_n;
+
+    // The result port is 800 um east of the reset logic. Its copy of the port
+    // gate crosses the strip in two stages, so res_valid closes two cycles
+    // after snap_ready and opens two cycles later.
+    logic ports_live_middle_q;
+    logic ports_live_east_q;
+
+    always_ff @(posedge clk) begin
+        ports_live_middle_q <= core_ports_live;
+        ports_live_east_q <= ports_live_middle_q;
+    end
 
     // CLOCK DIVIDER
 
@@ -123,7 +136,9 @@ module bre_top #(
 
     // SEQUENCER
 
-    logic       record_sent;
+    logic       record_sent;        // east, at the result port
+    logic       record_sent_middle;
+    logic       record_sent_west;   // two cycles later, beside the sequencer
     logic       start_valid;
     logic [7:0] start_slot;
     logic [8:0] records_held;
@@ -133,7 +148,7 @@ module bre_top #(
         .rst_n         (core_rst_n),
         .snapshot_done (snapshot_done),
         .first_partial (slot_free),
-        .record_sent   (record_sent),
+        .record_sent   (record_sent_west),
         .start_valid   (start_valid),
         .start_slot    (start_slot),
         .records_held  (records_held)
@@ -161,6 +176,8 @@ module bre_top #(
     bre_top_bus_bank u_bank01 (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .reset_in_n   (rst_pipe_west_q),
+        .reset_out_n  (partition_rst_n_01),
         .in_wr_valid  (beat_valid),
         .in_wr_slice  (beat_slice),
         .in_wr_slot   (beat_slot),
@@ -178,6 +195,8 @@ module bre_top #(
     bre_top_bus_bank u_bank23 (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .reset_in_n   (rst_pipe_west_q),
+        .reset_out_n  (partition_rst_n_23),
         .in_wr_valid  (beat_valid),
         .in_wr_slice  (beat_slice),
         .in_wr_slot   (beat_slot),
@@ -278,7 +297,7 @@ module bre_top #(
 
     bre_slice u_slice0 (
         .clk          (clk),
-        .rst_n        (rst_pipe_channel_q),
+        .rst_n        (partition_rst_n_01),
         .scan_en      (scan_en),
         .scan_in      (8'd0),
         .scan_out     (),
@@ -303,7 +322,7 @@ module bre_top #(
 
     bre_slice u_slice1 (
         .clk          (clk),
-        .rst_n        (rst_pipe_channel_q),
+        .rst_n        (partition_rst_n_01),
         .scan_en      (scan_en),
         .scan_in      (8'd0),
         .scan_out     (),
@@ -328,7 +347,7 @@ module bre_top #(
 
     bre_slice u_slice2 (
         .clk          (clk),
-        .rst_n        (rst_pipe_channel_q),
+        .rst_n        (partition_rst_n_23),
         .scan_en      (scan_en),
         .scan_in      (8'd0),
         .scan_out     (),
@@ -353,7 +372,7 @@ module bre_top #(
 
     bre_slice u_slice3 (
         .clk          (clk),
-        .rst_n        (rst_pipe_channel_q),
+        .rst_n        (partition_rst_n_23),
         .scan_en      (scan_en),
         .scan_in      (8'd0),
         .scan_out     (),
@@ -386,7 +405,7 @@ module bre_top #(
 
     bre_search u_search (
         .clk             (clk),
-        .rst_n           (rst_pipe_channel_q),
+        .rst_n           (partition_rst_n_23),
         .scan_en         (scan_en),
         .scan_in         (8'd0),
         .scan_out        (),
@@ -432,7 +451,7 @@ module bre_top #(
     bre_top_result_out u_result_out (
         .clk         (clk),
         .rst_n       (core_rst_n),
-        .ports_live  (core_ports_live),
+        .ports_live  (ports_live_east_q),
         .in_valid    (search_res_valid),
         .in_ready    (search_res_ready),
         .in_last     (search_res_last),
@@ -441,9 +460,25 @@ module bre_top #(
         .res_ready   (res_ready),
         .res_last    (res_last),
         .res_data    (res_data),
-        .record_sent (record_sent),
-        .records     (records)
+        .record_sent (record_sent)
     );
+
+    // The transfer pulse crosses the strip in two stages to the sequencer and
+    // the counter. A record's slot is then freed two cycles late, which only
+    // delays a start.
+    always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+            record_sent_middle <= 1'b0;
+            record_sent_west <= 1'b0;
+            records <= 32'd0;
+        end else begin
+            record_sent_middle <= record_sent;
+            record_sent_west <= record_sent_middle;
+            if (record_sent_west) begin
+                records <= records + 32'd1;
+            end
+        end
+    end
 
     // AXI4-LITE REGISTERS
 

@@ -3,6 +3,8 @@
 module bre_top_bus_bank (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         reset_in_n,    // core reset, west stage
+    output logic         reset_out_n,   // to the partitions beside this bank
     input  logic         in_wr_valid,
     input  logic [1:0]   in_wr_slice,
     input  logic [7:0]   in_wr_slot,
@@ -25,6 +27,10 @@ module bre_top_bus_bank (
             wr_valid <= in_wr_valid;
             cmd_valid <= in_cmd_valid;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        reset_out_n <= reset_in_n;
     end
 
     always_ff @(posedge clk) begin

@@ -11,8 +11,7 @@ module bre_top_result_out (
     input  logic         res_ready,
     output logic         res_last,
     output logic [127:0] res_data,
-    output logic         record_sent,
-    output logic [31:0]  records
+    output logic         record_sent
 );
 
     // SKID BUFFER
@@ -60,12 +59,8 @@ module bre_top_result_out (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             record_sent <= 1'b0;
-            records <= 32'd0;
         end else begin
             record_sent <= res_valid & res_ready & res_last;
-            if (res_valid & res_ready & res_last) begin
-                records <= records + 32'd1;
-            end
         end
     end
 

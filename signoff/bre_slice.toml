@@ -32,3 +32,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops and the chains are stitched during placement"
+
+# The top's bench sees the slices only through powers, whose low bits the
+# search drops. This bench checks every partial sum at the slice's pins, with
+# random values on idle inputs.
+[[extra_bench]]
+top = "bre_slice_port_tb"
+files = ["tests/bench/bre_slice_port_tb.sv"]
+plusargs = ["+slice=0 +seed=1", "+slice=1 +seed=2", "+slice=2 +seed=3", "+slice=3 +seed=4"]
