@@ -452,12 +452,12 @@ the AXI4-Lite port, which must have closed before the pin rises:
   ``axil_clk`` edge after the pin rises sees no stale ``bvalid``, ``rvalid``
   or ready.
 
-The core needs less. Its ports close with the synchronizer output, after
-edge 2 or 3, and every register of the reset pipeline takes the level in turn,
+The core needs less. Its input port closes with the synchronizer output,
+after edge 2 or 3, and its result port two cycles later, and every register of the reset pipeline takes the level in turn,
 so one low sample resets every core register, partitions included.
 
-Transfers taken before the ports close (at edges 1 and 2 for the streams, up
-to edge 5 for AXI4-Lite) are lost with the rest of the state.
+Transfers taken before the ports close (up to edge 3 for snapshots, edge 5
+for results and AXI4-Lite) are lost with the rest of the state.
 
 Latencies after the pin rises are counted the same way, edge 1 being the first
 rising ``clk`` edge after the rise.
@@ -479,9 +479,11 @@ rising ``clk`` edge after the rise.
 Apart from the sampling edge the core latency is fixed. Edges 1 and 2 pass the
 synchronizer, edges 3 and 4 the two reset pipeline stages, and edge 5 the
 partition input register and the matching register of the top. At edge 6
-every core register leaves reset in the same cycle, and ``snap_ready`` and
-``res_valid`` are held at 0 until then, because they are gated by every stage
-of the synchronizer and the reset pipeline.
+every core register leaves reset in the same cycle, and ``snap_ready`` is held
+at 0 until then, because it is gated by every stage of the synchronizer and
+the reset pipeline. ``res_valid`` sits at the far end of the strip and takes a
+copy of that gate through two more flops, so it closes two cycles after
+``snap_ready`` (after edge 4 or 5) and may rise two cycles later.
 
 In the AXI4-Lite domain the synchronized level reaches the domain reset
 register at the next ``axil_clk`` edge, edge 3 or 4 with an early sample, and
