@@ -108,5 +108,5 @@ FORCE:
 pictures: $(BUILD_DIR)/placed_timing.rpt
 	test -n "$(RUN)"
 	mkdir -p runs/$(RUN)
-	convert $(BUILD_DIR)/place_$(LEVEL).png -colors 32 runs/$(RUN)/place_$(LEVEL).png
-	convert $(BUILD_DIR)/congestion_$(LEVEL).png -colors 32 runs/$(RUN)/congestion_$(LEVEL).png
+	convert $(BUILD_DIR)/place_$(LEVEL).png -resize '1600x>' -colors 32 runs/$(RUN)/place_$(LEVEL).png
+	convert $(BUILD_DIR)/congestion_$(LEVEL).png -resize '1600x>' -colors 32 runs/$(RUN)/congestion_$(LEVEL).png

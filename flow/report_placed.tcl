@@ -39,19 +39,22 @@ proc timing_reports {level} {
 }
 tee -file $report -quiet "timing_reports $level"
 
+# PLACEMENT PICTURE
+# Supply straps and physical cells are hidden, so the SRAMs and the cell
+# spread stay readable. At coarser than 0.2 um a pixel the viewer stops
+# drawing standard cells. It is saved ahead of global routing, which can
+# take long at the top.
+save_image -resolution 0.2 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} -display_option {Misc/Instances/Names false} \
+  $::env(BUILD_DIR)/place_$level.png
+
 # CONGESTION
 set_global_routing_layer_adjustment M2-$::env(MAX_LAYER) 0.3
 global_route -allow_congestion -verbose \
   -congestion_report_file $::env(BUILD_DIR)/placed_congestion.rpt
 
-# PICTURES
-# Supply straps and physical cells are hidden, so the SRAMs and the cell
-# spread stay readable. At coarser than 0.2 um a pixel the viewer stops
-# drawing standard cells.
-save_image -resolution 0.2 \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Instances/Physical/* false} -display_option {Misc/Instances/Names false} \
-  $::env(BUILD_DIR)/place_$level.png
+# CONGESTION PICTURE
 save_image -resolution 0.2 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option [list "Heat Maps/Routing Congestion" true] \
