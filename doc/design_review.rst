@@ -35,7 +35,8 @@ test or run that covers it.
        equal bus depth to every slice, a start only after the last beat has
        left every holding register, and a slot freed only after it was read.
      - bench run with back-to-back bursts that fill the ring, with starts in
-       every beat phase (``test=bursts``).
+       every beat phase (``test=ring``), and the slice port bench, whose beats
+       land on start reads at random.
    * - R3
      - With repeaters only on the far slices' buses and padding only on the
        partial buses, slices register the zoom command in different cycles

@@ -536,8 +536,8 @@ was set to bring the slice nearest the planned 23,000 placed cells:
      - not placed
      - 1040 cycles
    * - 2
-     - 17,082
-     - 19,762
+     - 16,905
+     - 18,872
      - 529 cycles
    * - 3
      - 23,423
@@ -546,9 +546,10 @@ was set to bring the slice nearest the planned 23,000 placed cells:
 
 ``LANES`` is 2. The period of 529 cycles then meets the requirement of 530
 with a turnaround of 15, and the turnaround must not exceed 16 at two lanes.
-The counts of the other levels against their estimates are 14,269 synthesized
-and 15,589 placed cells for the search (estimate 20,000) and 8,187
-synthesized cells of its own for the top (estimate 11,000).
+The counts of the other levels against their estimates are 14,135 synthesized
+and 15,480 placed cells for the search (estimate 20,000) and 8,148
+synthesized and 12,847 placed cells of its own for the top (estimate
+11,000). Placed counts leave out taps.
 
 Outline
 ~~~~~~~

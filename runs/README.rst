@@ -81,15 +81,25 @@ routing, so there is no DRC count yet.
      - not run
      - 8,348
      - `lane_register.rst`
+   * - ``place_top0``
+     - ``bre_top``
+     - placed
+     - -725
+     - -24.2
+     - 46
+     - not run
+     - not run
+     - 93,730
+     - `place_top0.rst`
    * - ``place_r1``
      - ``bre_slice``
      - placed
-     - -30
-     - -0.80
+     - -34
+     - -0.25
      - 33
      - 0
      - not run
-     - 8,411
+     - 8,336
      - `place_r1.rst`
    * - ``place_r1``
      - ``bre_search``
@@ -99,10 +109,21 @@ routing, so there is no DRC count yet.
      - 38
      - 0
      - not run
-     - 8,597
+     - 8,589
+     - `place_r1.rst`
+   * - ``place_r1``
+     - ``bre_top``
+     - placed
+     - -42
+     - -0.05
+     - 44
+     - did not converge
+     - not run
+     - 93,724
      - `place_r1.rst`
 
-Areas include the four SRAMs of each partition (5,618 um2).
+Partition areas include their four SRAMs (5,618 um2), and the top's includes
+its five partitions as blocks (91,408 um2).
 
 Function runs
 -------------
@@ -132,3 +153,42 @@ Mutant survivors at the top, each still owed a better test:
 - Bit 25 of the ``SNAPSHOTS`` counter stuck at 0, which needs 2^25 snapshots.
 - The lane clock gate's enable with ``active_multiply`` inverted. At the end
   of a phase ``active_product`` still holds the gate open in that cycle.
+
+Own checks seen to fail
+-----------------------
+
+Each check that the project wrote was run once on a bad input and failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - flow: unconstrained endpoints
+     - SDC without output delays; later the real case of ``place_top0``
+     - 55 and 28 unconstrained endpoints reported, exit 1
+   * - flow: names that match nothing
+     - ``get_ports part_bogus``, and a typo inside a guarded lookup
+     - caught by the log scan, and the SDC stops with an error
+   * - flow: illegal macro
+     - SRAM rotated R90 and moved out of the core
+     - both faults reported, exit 1
+   * - flow: unconnected supply
+     - one cell's VDD pin disconnected
+     - reported, exit 1
+   * - ``scripts/check_floorplan.tcl``
+     - placed slice with one SRAM rotated R90
+     - 355 failures, exit 1
+   * - ``scripts/check_flag_path.py``
+     - search netlist with one flag column flop renamed
+     - "255 flag column flops, 256 expected", exit 1
+   * - ``scripts/turnaround.sh``
+     - turnaround limit set to 14
+     - "turnaround: 15 cycles exceeds 14", exit 1
+   * - reference model tests
+     - four deliberately wrong models
+     - 2 to 38 failures each
+   * - unit tests of the search and the top
+     - eight planted RTL faults each
+     - every fault caught
