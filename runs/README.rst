@@ -134,25 +134,37 @@ Function runs
    * - run
      - what
      - result
-   * - ``signoff run --only lock,design,bench`` at the top
-     - nine bench runs on the RTL
-     - 12 of 12 items pass, ``bench_snapshot_cycles`` 369 at 3 lanes, 529 at 2
-   * - ``signoff run --only mutants`` at the top
-     - 50 drawn mutants
-     - 2 of 2 items pass, 442 s, four survivors (below)
+   * - ``signoff run --only lock,design,bench,mutants``, every level, in CI
+     - nine bench runs on the RTL, the slice's port bench (four runs), 50 drawn mutants at each level
+     - every item passes; ``bench_snapshot_cycles`` 529; slice mutants 24 of 30 before the port bench, passing after it
    * - ``make turnaround``
      - workload at every repeater setting
      - turnaround 13 to 15 cycles, period 527 to 529 cycles, every record equal to the model's
 
-Mutant survivors at the top, each still owed a better test:
+Mutant survivors in the CI run of this RTL (commit ``7883128``). Each still owes a better
+test, and none was removed by changing the design:
 
-- ``u_slice1.peak1_v[1]`` stuck at 1. Bit 1 of every zoom start in V is 1,
-  because (16v - 6) mod 64 is 10, 26, 42 or 58, so no input can show it.
-- Bit 4 of the header file's peak-1 read in row group 4 stuck at 0. No case
-  puts a second peak at beam 16 or above into slots 64 to 79.
-- Bit 25 of the ``SNAPSHOTS`` counter stuck at 0, which needs 2^25 snapshots.
-- The lane clock gate's enable with ``active_multiply`` inverted. At the end
-  of a phase ``active_product`` still holds the gate open in that cycle.
+- Slice: ``write_pending`` inverted or held in quarters 0, 1 and 3. The
+  holding register then writes the same beat to the same address again, which
+  no port can see; only power changes.
+- Slice: the refill condition ``issue_valid && issue_zoom`` stuck at 1, and
+  the lane clock gate's enable with ``active_select`` (slice level) or
+  ``active_multiply`` (top level) inverted. Neighbouring terms hold the gate
+  open in those cycles.
+- Slice: ``peak1_v[1]`` stuck at 1. The slice restores that bit as a constant
+  1, so no input can show it.
+- Slice: ``capture`` inverted in one quarter and ``read[3]`` stuck at 0 in one
+  write condition, seen only through the top's bench. The port bench of the
+  slice level catches its own draws of these.
+- Search: bit 4 of the header file's peak-1 read in row group 4 (slots 64 to
+  79) stuck. No case puts a second peak at beam 16 or above into those slots.
+- Search: ``bank_busy`` stuck at 0, ``refined`` stuck at 1 in the word
+  assembly, and ``read_match`` stuck at 1. The first needs a record read to
+  meet a power write on one SRAM, the others need records read while the
+  header of the same slot is rewritten.
+- Top: bits 17 and 25 of the counters, which need 2^17 records or 2^25
+  snapshots, and the reset of the snapshot input's ``beat_valid`` held off. A
+  core reset that lands while a beat is on its way to the bus would show it.
 
 Own checks seen to fail
 -----------------------
