@@ -87,7 +87,7 @@ command, which is the project's sign-off. Only a `SIGNOFF PASS` from it counts
 as signed off.
 
 ```
-make ci                              # the test command (.ci/run calls it)
+make ci                              # the test command (.ci/run calls it), about 17 minutes
 make report_placed LEVEL=bre_slice   # synthesis to placement of one level (bre_slice, bre_search, bre_top)
 make turnaround                      # worst turnaround and snapshot period at every repeater setting
 ```
