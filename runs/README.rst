@@ -117,7 +117,7 @@ routing, so there is no DRC count yet.
      - -42
      - -0.05
      - 44
-     - did not converge
+     - 223,185 (scan tie left out)
      - not run
      - 93,724
      - `place_r1.rst`

@@ -59,6 +59,29 @@ stitched through the partitions yet, and the top's power straps take 45% of
 M6, the only horizontal layer over the partitions, where both copies of the
 512-bit beat bus run side by side west of ``u_slice0``.
 
+To see the buses alone we routed the placed top again with
+``scripts/top_route_probe.tcl`` (eight threads), which leaves the scan tie
+out. It finished in about nine minutes with heavy overflow:
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Total Overflow
+   M2        307228   259915     84.60%           125713
+   M4        287112   154973     53.98%            68772
+   M6        661879   544322     82.24%            28630
+   M7       1668724     6742      0.40%               63
+   Total    3564797  1146130     32.15%           223185
+
+The overflow sits at x = 0 to 150 um (west region, ``u_slice0`` and the
+channel after it), and the nets named in it are mostly ``wr01_data``. Every
+slice takes its beats on the west edge of its master, so ``u_bank01`` in the
+channel between ``u_slice0`` and ``u_slice1`` sends the bus back west over
+``u_slice0`` while the feed to ``u_bank01`` and ``u_bank23`` runs east over
+it: three copies of the 512-bit bus share M6 there. The next floorplan gives
+each slice a bank beside its own beat pins (west region, the two channels
+that the slices' west master edges face, and the east region), so one copy
+of the bus runs the strip with a tap at each bank.
+
 The top's worst path is ``res_valid``: the east copy of the port gate is
 placed away from the east edge. The partition resets of slices 2 and 3 miss
 by 3 ps from ``u_bank23``.

@@ -34,7 +34,7 @@ signed off: the flow stops after placement.
 | utilization at floorplan | slice 48%, search 44% | 47.7%, 44.2% | `place_r1` |
 | channels between partitions | at most 10 um | 9.936 um | `place_r1` |
 | strip outline | 6:1 | 812.592 x 138.240 um (5.9:1) | `place_r1` |
-| global-route overflow | none | 0 in both partitions, top did not converge | `place_r1` |
+| global-route overflow | none | 0 in both partitions, 223,185 at the top (beat bus crosses `u_slice0` three times) | `place_r1` |
 | SLVT share | at most 28% per level | 0% (LVT and RVT only) | `place_r1` |
 | static IR drop | 3% per rail | not run | |
 
@@ -57,7 +57,8 @@ Closed:
 
 Open:
 
-- The top's global route does not converge (`runs/place_r1.rst`), and the
+- The top overflows in global route, because the beat bus crosses the outer
+  slices up to three times (`runs/place_r1.rst`); the
   top's scan chains are not stitched through the partitions.
 - Clock trees, routing, GDS, timing views of every corner, and the full
   sign-off run at every level and mode (`signoff/pending`).
