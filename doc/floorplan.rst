@@ -83,13 +83,15 @@ Top outline
    * - top, west
      - 19.872
      - snapshot input, AXI4-Lite registers, sequencer, divider, reset
-       synchronizers
+       synchronizers, beat bank of ``u_slice0``
    * - ``u_slice0``, ``u_slice1``
      - 148.608 each
      -
    * - channel (4 in all)
      - 9.936 each
-     - bus repeater flops, clock branch buffers
+     - partial and zoom repeater flops, clock branch buffers, the beat banks
+       of ``u_slice1`` (between slices 0 and 1) and ``u_slice2`` (between
+       slices 2 and 3)
    * - ``u_search``
      - 148.608
      -
@@ -98,7 +100,14 @@ Top outline
      -
    * - top, east
      - 9.936
-     - result output stage
+     - result output stage, beat bank of ``u_slice3``
+
+A slice takes its beats on the edge of its master that faces away from the
+search, so each slice's beat bank stands in the region or channel on that
+side, held there by an inclusive placement region. The 512-bit bus then
+crosses each partition once on M6, from the snapshot input in the west to the
+bank in the east region. With two shared banks (run ``place_r1``) the bus
+crossed ``u_slice0`` three times and global routing overflowed.
 
 The top die adds a margin of 2.16 um above and below the partitions, because
 rails that end on the die edge lose their vias, so the strip is 812.592 x
@@ -223,7 +232,8 @@ left those rails floating.
 
 The top joins the partitions' M5 pins with M6 straps (0.288 um, a pair every
 5.4 um) and carries M7 (0.544 um, 10.8 um pitch) and an M8 and M9 mesh
-(1.6 um, 21.6 um pitch) that the bumps feed. The M6 to M7 vias use a cut
+(1.6 um, 10.8 um pitch) that the bumps feed. At that pitch every 16 um bump
+pad covers a strap of its net. The M6 to M7 vias use a cut
 pitch of 0.078 um and the M8 to M9 vias 0.114 um, to keep them inside the
 deck's via spacing.
 

@@ -253,10 +253,14 @@ that finds the ring full waits (``snap_ready`` is 0) and is not lost.
 Beat distribution
 ~~~~~~~~~~~~~~~~~
 
-The top broadcasts each beat on one 512-bit bus with its slot and the target
-slice (``wr_slice``). The bus has the same number of pipeline stages to every
-slice. A slice takes the beat whose ``wr_slice`` equals its ``slice_id`` into a
-one-beat write holding register and writes it into its four SRAMs at the slot.
+The top sends each beat with its slot and the target slice (``wr_slice``) on
+one 512-bit bus that runs the length of the strip. Each slice has a one-stage
+bank of its own beside its beat pins, which loads only the beats for its
+slice, so ``wr_valid`` at a slice is high only for its own beats and
+``wr_data`` holds its last beat in between. Every slice sees its beat after the
+same single stage. A slice takes the beat whose ``wr_slice`` equals its
+``slice_id`` into a one-beat write holding register and writes it into its four
+SRAMs at the slot.
 An SRAM read has priority over the write, and a delayed write goes in the next
 cycle. That cycle is always free, because beats to one slice are at least four
 cycles apart and so are the slice's reads of one SRAM.
@@ -599,7 +603,11 @@ Power
 
 Partitions have M1 and M2 rails and M4 and M5 straps, and their M5 straps are
 the block power pins. The top joins those pins with M6 and M7 straps and
-carries an M8 and M9 mesh fed at the bump pitch. The static drop limit of 3% per
+carries an M8 and M9 mesh fed from the bumps. Each rail has a 16 um bump every
+50 um in x and y, in rows at the middle of the strip and 50 um above and
+below it, and the VSS bumps are offset by 25 um in x from the VDD bumps. The
+top's drop analysis feeds each rail at every M9 strap of its net under one of
+its bumps. The static drop limit of 3% per
 rail is shared out as 1% inside a partition and 2% in the top, because the
 drops of the levels add. Power for the drop counts 3 mW for each active SRAM.
 

@@ -127,6 +127,8 @@ module bre_slice #(
 
     // LANES
     for (genvar l = 0; l < LANES; l++) begin : g_lane
+        localparam bit HAS_NEXT = l + 1 < LANES;   // a later lane feeds this one in the drain
+
         bre_mac_lane u_lane (
             .clk           (clk),
             .rst_n         (rst_n),
@@ -146,8 +148,8 @@ module bre_slice #(
             .product_first (product_first),
             .product_last  (product_last),
             .shift         (drain_shift),
-            .shift_re      ((l + 1 < LANES) ? sum_re[(l + 1) % LANES] : 36'd0),
-            .shift_im      ((l + 1 < LANES) ? sum_im[(l + 1) % LANES] : 36'd0),
+            .shift_re      (HAS_NEXT ? sum_re[(l + 1) % LANES] : 36'd0),
+            .shift_im      (HAS_NEXT ? sum_im[(l + 1) % LANES] : 36'd0),
             .sum_re        (sum_re[l]),
             .sum_im        (sum_im[l])
         );

@@ -44,8 +44,7 @@ module bre_top #(
     logic axil_sync_rst_n;
     logic rst_pipe_west_q;      // west region
     logic rst_pipe_channel_q;   // channel stage of the top's own logic
-    logic partition_rst_n_01;   // channel stage in u_bank01, slices 0 and 1
-    logic partition_rst_n_23;   // channel stage in u_bank23, search and slices 2 and 3
+    logic [3:0] partition_rst_n;    // channel stage in each slice's bank, the search's in u_bank1
     logic core_rst_n;
     logic core_in_reset;        // STATUS[0], in step with the core registers
 
@@ -156,60 +155,67 @@ module bre_top #(
 
     // BEAT AND COMMAND BANKS
 
-    // One bank sits in the channel between slices 0 and 1, the other in the
-    // channel beside the search. Both are one stage, so every slice sees a
-    // beat or a start in the same cycle. The banks are kept as separate
-    // modules so that synthesis does not merge them into one.
-    logic         wr01_valid;
-    logic [1:0]   wr01_slice;
-    logic [7:0]   wr01_slot;
-    logic [511:0] wr01_data;
-    logic         wr23_valid;
-    logic [1:0]   wr23_slice;
-    logic [7:0]   wr23_slot;
-    logic [511:0] wr23_data;
-    logic         cmd01_valid;
-    logic [7:0]   cmd01_slot;
-    logic         cmd23_valid;
-    logic [7:0]   cmd23_slot;
+    // Each slice takes its beats on the edge away from the search, so each
+    // has a bank of its own beside those pins: the west region, the channel
+    // between slices 0 and 1, the channel between slices 2 and 3, and the
+    // east region. The beat bus then crosses every partition once. All banks
+    // are one stage, so every slice sees a beat or a start in the same cycle.
+    logic         wr_valid  [4];
+    logic [1:0]   wr_slice  [4];
+    logic [7:0]   wr_slot   [4];
+    logic [511:0] wr_data   [4];
+    logic         cmd_valid [4];
+    logic [7:0]   cmd_slot  [4];
 
-    bre_top_bus_bank u_bank01 (
-        .clk          (clk),
-        .rst_n        (core_rst_n),
-        .reset_in_n   (rst_pipe_west_q),
-        .reset_out_n  (partition_rst_n_01),
-        .in_wr_valid  (beat_valid),
-        .in_wr_slice  (beat_slice),
-        .in_wr_slot   (beat_slot),
-        .in_wr_data   (beat_data),
-        .in_cmd_valid (start_valid),
-        .in_cmd_slot  (start_slot),
-        .wr_valid     (wr01_valid),
-        .wr_slice     (wr01_slice),
-        .wr_slot      (wr01_slot),
-        .wr_data      (wr01_data),
-        .cmd_valid    (cmd01_valid),
-        .cmd_slot     (cmd01_slot)
-    );
+    for (genvar n = 0; n < 4; n++) begin : g_bank
+        bre_top_bus_bank #(
+            .SLICE (2'(n))
+        ) u_bank (
+            .clk          (clk),
+            .rst_n        (core_rst_n),
+            .reset_in_n   (rst_pipe_west_q),
+            .reset_out_n  (partition_rst_n[n]),
+            .in_wr_valid  (beat_valid),
+            .in_wr_slice  (beat_slice),
+            .in_wr_slot   (beat_slot),
+            .in_wr_data   (beat_data),
+            .in_cmd_valid (start_valid),
+            .in_cmd_slot  (start_slot),
+            .wr_valid     (wr_valid[n]),
+            .wr_slice     (wr_slice[n]),
+            .wr_slot      (wr_slot[n]),
+            .wr_data      (wr_data[n]),
+            .cmd_valid    (cmd_valid[n]),
+            .cmd_slot     (cmd_slot[n])
+        );
+    end
 
-    bre_top_bus_bank u_bank23 (
-        .clk          (clk),
-        .rst_n        (core_rst_n),
-        .reset_in_n   (rst_pipe_west_q),
-        .reset_out_n  (partition_rst_n_23),
-        .in_wr_valid  (beat_valid),
-        .in_wr_slice  (beat_slice),
-        .in_wr_slot   (beat_slot),
-        .in_wr_data   (beat_data),
-        .in_cmd_valid (start_valid),
-        .in_cmd_slot  (start_slot),
-        .wr_valid     (wr23_valid),
-        .wr_slice     (wr23_slice),
-        .wr_slot      (wr23_slot),
-        .wr_data      (wr23_data),
-        .cmd_valid    (cmd23_valid),
-        .cmd_slot     (cmd23_slot)
-    );
+    // SCAN CHAINS
+
+    // The chains run from scan_in through the five partitions in strip order
+    // to scan_out. Each partition's scan_in passes a gate that scan_en opens,
+    // so the partitions' inputs stay at 0 in function while scan insertion
+    // puts the top's own flops ahead of each gate.
+    logic [7:0] chain_out [5];     // u_slice0, u_slice1, u_search, u_slice2, u_slice3
+    logic [7:0] chain_in  [5];
+    logic [7:0] chain_feed [5];
+
+    assign chain_feed[0] = scan_in;
+    for (genvar p = 1; p < 5; p++) begin : g_chain_feed
+        assign chain_feed[p] = chain_out[p - 1];
+    end
+
+    for (genvar p = 0; p < 5; p++) begin : g_scan
+        for (genvar j = 0; j < 8; j++) begin : g_bit
+            bre_scan_gate u_gate (
+                .scan_en   (scan_en),
+                .chain_in  (chain_feed[p][j]),
+                .chain_out (chain_in[p][j])
+            );
+        end
+    end
+
+    assign scan_out = chain_out[4];
 
     // PARTIAL SUM BUSES
 
@@ -297,17 +303,17 @@ module bre_top #(
 
     bre_slice u_slice0 (
         .clk          (clk),
-        .rst_n        (partition_rst_n_01),
+        .rst_n        (partition_rst_n[0]),
         .scan_en      (scan_en),
-        .scan_in      (8'd0),
-        .scan_out     (),
+        .scan_in      (chain_in[0]),
+        .scan_out     (chain_out[0]),
         .slice_id     (2'd0),
-        .wr_valid     (wr01_valid),
-        .wr_slice     (wr01_slice),
-        .wr_slot      (wr01_slot),
-        .wr_data      (wr01_data),
-        .cmd_valid    (cmd01_valid),
-        .cmd_slot     (cmd01_slot),
+        .wr_valid     (wr_valid[0]),
+        .wr_slice     (wr_slice[0]),
+        .wr_slot      (wr_slot[0]),
+        .wr_data      (wr_data[0]),
+        .cmd_valid    (cmd_valid[0]),
+        .cmd_slot     (cmd_slot[0]),
         .zoom_valid   (zoom01_valid),
         .zoom_peak0_h (zoom01[9:7]),
         .zoom_peak0_v (zoom01[6:5]),
@@ -322,17 +328,17 @@ module bre_top #(
 
     bre_slice u_slice1 (
         .clk          (clk),
-        .rst_n        (partition_rst_n_01),
+        .rst_n        (partition_rst_n[1]),
         .scan_en      (scan_en),
-        .scan_in      (8'd0),
-        .scan_out     (),
+        .scan_in      (chain_in[1]),
+        .scan_out     (chain_out[1]),
         .slice_id     (2'd1),
-        .wr_valid     (wr01_valid),
-        .wr_slice     (wr01_slice),
-        .wr_slot      (wr01_slot),
-        .wr_data      (wr01_data),
-        .cmd_valid    (cmd01_valid),
-        .cmd_slot     (cmd01_slot),
+        .wr_valid     (wr_valid[1]),
+        .wr_slice     (wr_slice[1]),
+        .wr_slot      (wr_slot[1]),
+        .wr_data      (wr_data[1]),
+        .cmd_valid    (cmd_valid[1]),
+        .cmd_slot     (cmd_slot[1]),
         .zoom_valid   (zoom01_valid),
         .zoom_peak0_h (zoom01[9:7]),
         .zoom_peak0_v (zoom01[6:5]),
@@ -347,17 +353,17 @@ module bre_top #(
 
     bre_slice u_slice2 (
         .clk          (clk),
-        .rst_n        (partition_rst_n_23),
+        .rst_n        (partition_rst_n[2]),
         .scan_en      (scan_en),
-        .scan_in      (8'd0),
-        .scan_out     (),
+        .scan_in      (chain_in[3]),
+        .scan_out     (chain_out[3]),
         .slice_id     (2'd2),
-        .wr_valid     (wr23_valid),
-        .wr_slice     (wr23_slice),
-        .wr_slot      (wr23_slot),
-        .wr_data      (wr23_data),
-        .cmd_valid    (cmd23_valid),
-        .cmd_slot     (cmd23_slot),
+        .wr_valid     (wr_valid[2]),
+        .wr_slice     (wr_slice[2]),
+        .wr_slot      (wr_slot[2]),
+        .wr_data      (wr_data[2]),
+        .cmd_valid    (cmd_valid[2]),
+        .cmd_slot     (cmd_slot[2]),
         .zoom_valid   (zoom23_valid),
         .zoom_peak0_h (zoom23[9:7]),
         .zoom_peak0_v (zoom23[6:5]),
@@ -372,17 +378,17 @@ module bre_top #(
 
     bre_slice u_slice3 (
         .clk          (clk),
-        .rst_n        (partition_rst_n_23),
+        .rst_n        (partition_rst_n[3]),
         .scan_en      (scan_en),
-        .scan_in      (8'd0),
-        .scan_out     (),
+        .scan_in      (chain_in[4]),
+        .scan_out     (chain_out[4]),
         .slice_id     (2'd3),
-        .wr_valid     (wr23_valid),
-        .wr_slice     (wr23_slice),
-        .wr_slot      (wr23_slot),
-        .wr_data      (wr23_data),
-        .cmd_valid    (cmd23_valid),
-        .cmd_slot     (cmd23_slot),
+        .wr_valid     (wr_valid[3]),
+        .wr_slice     (wr_slice[3]),
+        .wr_slot      (wr_slot[3]),
+        .wr_data      (wr_data[3]),
+        .cmd_valid    (cmd_valid[3]),
+        .cmd_slot     (cmd_slot[3]),
         .zoom_valid   (zoom23_valid),
         .zoom_peak0_h (zoom23[9:7]),
         .zoom_peak0_v (zoom23[6:5]),
@@ -405,12 +411,12 @@ module bre_top #(
 
     bre_search u_search (
         .clk             (clk),
-        .rst_n           (partition_rst_n_23),
+        .rst_n           (partition_rst_n[1]),
         .scan_en         (scan_en),
-        .scan_in         (8'd0),
-        .scan_out        (),
-        .cmd_valid       (cmd23_valid),
-        .cmd_slot        (cmd23_slot),
+        .scan_in         (chain_in[2]),
+        .scan_out        (chain_out[2]),
+        .cmd_valid       (cmd_valid[1]),
+        .cmd_slot        (cmd_slot[1]),
         .part0_valid     (search_part_valid[0]),
         .part0_zoom      (search_part[0][53]),
         .part0_beam      (search_part[0][52:48]),
@@ -515,6 +521,5 @@ module bre_top #(
     // SCAN
 
     // Chains are stitched after synthesis.
-    assign scan_out = 8'd0;
 
 endmodule

@@ -1,6 +1,8 @@
-// Channel bank of the beat bus and the start command.
+// Beat and start-command bank beside one slice's beat pins.
 (* keep_hierarchy *)
-module bre_top_bus_bank (
+module bre_top_bus_bank #(
+    parameter logic [1:0] SLICE = 2'd0
+) (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         reset_in_n,    // core reset, west stage
@@ -19,25 +21,33 @@ module bre_top_bus_bank (
     output logic [7:0]   cmd_slot
 );
 
+    logic own_beat;
+
+    assign own_beat = in_wr_valid && in_wr_slice == SLICE;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             wr_valid <= 1'b0;
             cmd_valid <= 1'b0;
         end else begin
-            wr_valid <= in_wr_valid;
+            wr_valid <= own_beat;
             cmd_valid <= in_cmd_valid;
         end
     end
 
     always_ff @(posedge clk) begin
         reset_out_n <= reset_in_n;
+        cmd_slot <= in_cmd_slot;
     end
 
+    // Only the beats of this bank's slice are loaded, so the other three
+    // banks' registers hold still.
     always_ff @(posedge clk) begin
-        wr_slice <= in_wr_slice;
-        wr_slot <= in_wr_slot;
-        wr_data <= in_wr_data;
-        cmd_slot <= in_cmd_slot;
+        if (own_beat) begin
+            wr_slice <= in_wr_slice;
+            wr_slot <= in_wr_slot;
+            wr_data <= in_wr_data;
+        end
     end
 
 endmodule

@@ -17,6 +17,7 @@ module bre_top_result_out (
     // SKID BUFFER
 
     logic         valid_q;
+    logic         last_q;
     logic         skid_valid_q;
     logic         skid_last_q;
     logic [127:0] skid_data_q;
@@ -26,6 +27,10 @@ module bre_top_result_out (
     assign in_ready = !skid_valid_q;
     assign accept = in_valid & !skid_valid_q;
     assign res_valid = valid_q & ports_live;
+
+    // The search's last flag is unknown until its own reset has acted, which
+    // is two cycles after this stage's, so the port shows it only with valid.
+    assign res_last = last_q & res_valid;
 
     assign out_free = !res_valid | res_ready;
 
@@ -49,7 +54,7 @@ module bre_top_result_out (
             skid_data_q <= in_data;
         end
         if (out_free) begin
-            res_last <= skid_valid_q ? skid_last_q : in_last;
+            last_q <= skid_valid_q ? skid_last_q : in_last;
             res_data <= skid_valid_q ? skid_data_q : in_data;
         end
     end

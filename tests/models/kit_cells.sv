@@ -27,6 +27,16 @@ module BUFx2_ASAP7_75t_R (
 
 endmodule
 
+module AND2x2_ASAP7_75t_R (
+    input  logic A,
+    input  logic B,
+    output logic Y
+);
+
+    assign Y = A & B;
+
+endmodule
+
 module TIELOx1_ASAP7_75t_R (
     output logic L
 );

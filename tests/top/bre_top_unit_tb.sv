@@ -265,12 +265,14 @@ module bre_top_unit_tb;
             sent = 0;
             start_begun = 1;
         end else begin
-            if (dut.wr01_valid) begin
-                last_beat_cycle[dut.wr01_slot] = cycle;
+            for (int n = 0; n < 4; n++) begin
+                if (dut.wr_valid[n]) begin
+                    last_beat_cycle[dut.wr_slot[n]] = cycle;
+                end
             end
-            if (dut.cmd01_valid) begin
-                if (cycle - last_beat_cycle[dut.cmd01_slot] < 4) begin
-                    fail($sformatf("start of slot %0d %0d cycles after its last beat", dut.cmd01_slot, cycle - last_beat_cycle[dut.cmd01_slot]));
+            if (dut.cmd_valid[0]) begin
+                if (cycle - last_beat_cycle[dut.cmd_slot[0]] < 4) begin
+                    fail($sformatf("start of slot %0d %0d cycles after its last beat", dut.cmd_slot[0], cycle - last_beat_cycle[dut.cmd_slot[0]]));
                 end
                 if (!start_begun) begin
                     fail("start while the previous start has not begun");
