@@ -54,7 +54,7 @@ early:
 ci:
 	mkdir -p build; pids=""; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(THREADS) \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	    --out build/signoff-ci/$$level > build/signoff-ci-$$level.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
@@ -67,15 +67,36 @@ ci:
 	$(MAKE) check_floorplan LEVEL=bre_slice
 	python3 scripts/check_flag_path.py build/bre_search/synth.v
 	scripts/turnaround.sh
+	scripts/fourstate.sh
 
-# Partitions first, since the top reads their views and their own runs.
+# Partitions first, since the top reads their views and their own runs. The
+# command runs on every level before the own checks, and any failure fails
+# the target at the end.
 signoff:
 	for level in $(LEVELS); do \
-	  $(MAKE) final LEVEL=$$level && \
-	  signoff run signoff/$$level.toml -j $(THREADS) || exit 1; \
+	  $(MAKE) final LEVEL=$$level || exit 1; \
 	done
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
+	done; \
+	$(MAKE) own_checks || status=1; \
+	exit $$status
 
 # OWN CHECKS
-.PHONY: turnaround
+.PHONY: own_checks turnaround fourstate scan_shift flat_timing targets
+own_checks:
+	status=0; \
+	for check in turnaround fourstate scan_shift flat_timing targets; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
 turnaround:
 	scripts/turnaround.sh
+
+fourstate:
+	scripts/fourstate.sh
+
+scan_shift:
+	scripts/scan_shift.sh

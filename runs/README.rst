@@ -204,3 +204,18 @@ Each check that the project wrote was run once on a bad input and failed:
    * - unit tests of the search and the top
      - eight planted RTL faults each
      - every fault caught
+   * - ``scripts/fourstate.sh``
+     - copy of the RTL with the reset of ``drain_valid`` (slice) and
+       ``record_count`` (search) removed
+     - "part_valid unknown 1 clk edges after the reset pin rose" and
+       "res_valid unknown 3 clk edges after", exit 1. On the real RTL it
+       found ``res_last`` unknown for two cycles, which was fixed
+   * - ``scripts/scan_shift.sh``
+     - copies of the placed slice netlist with one SI pin moved (to its own
+       D net, to another chain, past one flop) and one clock gate's SE moved
+     - each failed in the trace and in simulation, exit 1. On the real
+       netlists it found every partition ``scan_out`` driven twice, by the
+       chain and by the RTL's tie, which the stitching now removes
+   * - ``tests/bench/bre_top_test_mode_tb.sv``
+     - copy of the RTL without the reset synchronizers' test bypass
+     - "snap_ready is open after an edge with the core reset pin low"

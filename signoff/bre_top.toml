@@ -59,6 +59,11 @@ load_ff = 10
 [[macro]]
 name = "fakeram_256x128"
 
+[power]
+macro_mw.fakeram_256x128 = 0.02
+# BUMP FEED POINTS (written by scripts/bump_sources.tcl)
+# END OF BUMP FEED POINTS
+
 [[macro]]
 name = "bre_slice"
 lef = "build/bre_slice/bre_slice.lef"
@@ -88,3 +93,11 @@ scheme = "other"
 from = ["rst_n", "axil_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchronizers in test, and the tester drives both pins on scan_clk"
+
+# The top's bench holds test_mode at 0. This bench runs the block in test
+# mode with scan_en at 0, where both resets bypass their synchronizers and
+# the divider passes clk straight through.
+[[extra_bench]]
+top = "bre_top_test_mode_tb"
+files = ["tests/bench/bre_top_test_mode_tb.sv"]
+plusargs = ["+test=test_mode"]
