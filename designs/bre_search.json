@@ -39,6 +39,7 @@
       "rtl/bre_top_sequencer.sv",
       "rtl/bre_top_bus_bank.sv",
       "rtl/bre_scan_gate.sv",
+      "rtl/bre_top_reset_stage.sv",
       "rtl/bre_top_zoom_bank.sv",
       "rtl/bre_top_result_out.sv",
       "rtl/bre_top_axil_regs.sv",

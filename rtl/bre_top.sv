@@ -89,6 +89,24 @@ module bre_top #(
         ports_live_east_q <= ports_live_middle_q;
     end
 
+    // The logic beside the search and in the east region takes the core
+    // reset from copies of its last two stages placed there, because one
+    // register cannot reach 800 um of strip in a cycle.
+    logic core_rst_middle_n;
+    logic core_rst_east_n;
+
+    bre_top_reset_stage u_reset_middle (
+        .clk         (clk),
+        .reset_in_n  (rst_pipe_west_q),
+        .reset_out_n (core_rst_middle_n)
+    );
+
+    bre_top_reset_stage u_reset_east (
+        .clk         (clk),
+        .reset_in_n  (rst_pipe_west_q),
+        .reset_out_n (core_rst_east_n)
+    );
+
     // CLOCK DIVIDER
 
     logic axil_clk;
@@ -172,7 +190,6 @@ module bre_top #(
             .SLICE (2'(n))
         ) u_bank (
             .clk          (clk),
-            .rst_n        (core_rst_n),
             .reset_in_n   (rst_pipe_west_q),
             .reset_out_n  (partition_rst_n[n]),
             .in_wr_valid  (beat_valid),
@@ -229,7 +246,7 @@ module bre_top #(
         if (PART_STAGES == 1) begin : g_part_repeater
             always_ff @(posedge clk) begin
                 for (int n = 0; n < 4; n++) begin
-                    if (!core_rst_n) begin
+                    if (!core_rst_middle_n) begin
                         search_part_valid[n] <= 1'b0;
                     end else begin
                         search_part_valid[n] <= slice_part_valid[n];
@@ -253,7 +270,7 @@ module bre_top #(
     logic part_error_seen;
 
     always_ff @(posedge clk) begin
-        if (!core_rst_n) begin
+        if (!core_rst_middle_n) begin
             slot_free <= 1'b0;
             part_error_seen <= 1'b0;
         end else begin
@@ -276,7 +293,7 @@ module bre_top #(
         if (ZOOM_STAGES == 1) begin : g_zoom_repeater
             bre_top_zoom_bank u_zoom_bank01 (
                 .clk      (clk),
-                .rst_n    (core_rst_n),
+                .rst_n    (core_rst_middle_n),
                 .in_valid (search_zoom_valid),
                 .in_start (search_zoom),
                 .valid    (zoom01_valid),
@@ -285,7 +302,7 @@ module bre_top #(
 
             bre_top_zoom_bank u_zoom_bank23 (
                 .clk      (clk),
-                .rst_n    (core_rst_n),
+                .rst_n    (core_rst_middle_n),
                 .in_valid (search_zoom_valid),
                 .in_start (search_zoom),
                 .valid    (zoom23_valid),
@@ -456,7 +473,7 @@ module bre_top #(
 
     bre_top_result_out u_result_out (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (core_rst_east_n),
         .ports_live  (ports_live_east_q),
         .in_valid    (search_res_valid),
         .in_ready    (search_res_ready),
@@ -473,12 +490,18 @@ module bre_top #(
     // the counter. A record's slot is then freed two cycles late, which only
     // delays a start.
     always_ff @(posedge clk) begin
-        if (!core_rst_n) begin
+        if (!core_rst_middle_n) begin
             record_sent_middle <= 1'b0;
+        end else begin
+            record_sent_middle <= record_sent;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
             record_sent_west <= 1'b0;
             records <= 32'd0;
         end else begin
-            record_sent_middle <= record_sent;
             record_sent_west <= record_sent_middle;
             if (record_sent_west) begin
                 records <= records + 32'd1;

@@ -4,7 +4,6 @@ module bre_top_bus_bank #(
     parameter logic [1:0] SLICE = 2'd0
 ) (
     input  logic         clk,
-    input  logic         rst_n,
     input  logic         reset_in_n,    // core reset, west stage
     output logic         reset_out_n,   // to the partitions beside this bank
     input  logic         in_wr_valid,
@@ -22,6 +21,7 @@ module bre_top_bus_bank #(
 );
 
     logic own_beat;
+    logic rst_n;            // in step with the top's core reset
 
     assign own_beat = in_wr_valid && in_wr_slice == SLICE;
 
@@ -35,8 +35,11 @@ module bre_top_bus_bank #(
         end
     end
 
+    // The bank's own reset stages keep the core reset off the strip-long
+    // path from the west region.
     always_ff @(posedge clk) begin
         reset_out_n <= reset_in_n;
+        rst_n <= reset_out_n;
         cmd_slot <= in_cmd_slot;
     end
 

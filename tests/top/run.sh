@@ -4,7 +4,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/top_rtl
 mkdir -p "$out"
 
-rtl="bre_clock_gate bre_reset_sync bre_clock_div2 bre_top_snap_in bre_top_sequencer bre_top_bus_bank bre_scan_gate
+rtl="bre_clock_gate bre_reset_sync bre_clock_div2 bre_top_snap_in bre_top_sequencer bre_top_bus_bank bre_scan_gate bre_top_reset_stage
      bre_top_zoom_bank bre_top_result_out bre_top_axil_regs bre_top"
 sources=""
 for name in $rtl; do
