@@ -132,6 +132,57 @@ if {$level eq "bre_top"} {
   }
 }
 
+# BEAT BANK REGIONS
+# Each slice's beat bank is held beside the slice's beat pins, which face
+# away from the search: in the west region, the channel between slices 0 and
+# 1, the channel between slices 2 and 3 and the east region. Left free, the
+# placer spreads a bank over the neighbouring channels, and its outputs then
+# cross a partition a second time. The global placer keeps other cells out of
+# a region, so each region is a strip along the slice's edge only as wide as
+# the bank needs at 35% density, which leaves room for timing-driven cell
+# inflation, and the rest of the channel stays free.
+if {$level eq "bre_top"} {
+  set core [$block getCoreArea]
+  set row_height [expr {[$core dy] / double($dbu)}]
+  foreach bank {0 1 2 3} slice $slices {
+    set members {}
+    set area 0.0
+    foreach inst [$block getInsts] {
+      if {[regexp "^g_bank\\\\?\\\[$bank\\\\?\\\]" [$inst getName]]} {
+        lappend members $inst
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+      }
+    }
+    if {![llength $members]} {
+      error "floorplan: no cells of beat bank $bank"
+    }
+    set width [snap [expr {$area / (0.35 * $row_height)}] 0.432]
+    set width [expr {round($width * $dbu)}]
+
+    # Slices 0 and 1 take beats on their west edge, the mirrored 2 and 3 on
+    # their east edge.
+    set box [[$block findInst $slice] getBBox]
+    if {$bank < 2} {
+      set x1 [$box xMin]
+      set x0 [expr {$x1 - $width}]
+    } else {
+      set x0 [$box xMax]
+      set x1 [expr {$x0 + $width}]
+    }
+
+    set region [odb::dbRegion_create $block bank$bank]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 [$core yMin] $x1 [$core yMax]
+    set group [odb::dbGroup_create $region bank$bank]
+    foreach inst $members {
+      $group addInst $inst
+    }
+    puts [format "floorplan: beat bank %d, %d cells, %.1f um2, x %.3f to %.3f um" $bank \
+      [llength $members] $area [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}]]
+  }
+}
+
 # PINS
 # Pins are spread evenly along an edge, bottom to top in the order of the
 # list, each bus in ascending bit order. A clock pin takes the middle slot.

@@ -31,54 +31,143 @@ foreach inst [$block getInsts] {
 }
 
 # GLOBAL PLACEMENT
-# The scan tie is dropped once the chains are stitched, so repair must not
-# buffer it.
+# The scan tie is dropped once the chains are stitched, so the placer's
+# repair must not buffer it.
 set_dont_touch [get_nets scan_tie_lo]
-global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
+# At the top, timing-driven inflation overfilled the beat bank regions and
+# the placer diverged (GPL-0305), so the top places for wire length alone.
+set placement_options {-routability_driven -density 0.6 -pad_left 1 -pad_right 1}
+if {$::env(LEVEL) ne "bre_top"} {
+  lappend placement_options -timing_driven
+}
+global_placement {*}$placement_options
 
 # SCAN CHAINS
 # Flops are cut into eight bands by height and each band is chained west to
-# east, from scan_in on the west edge to scan_out on the east edge.
-# The top chains through the partitions, which is left to a later stage, so
-# its own flops keep the tie for now.
-if {$::env(LEVEL) ne "bre_top"} {
-  set flops {}
-  foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-      set location [$inst getLocation]
-      lappend flops [list $inst [lindex $location 0] [lindex $location 1]]
+# east. A partition has one segment from scan_in to scan_out. The top has a
+# segment in each region between partitions: from scan_in, or from the
+# partition to the west, to the scan gate ahead of the partition to the east,
+# or to scan_out.
+# A scan_out port leaves behind the tie and buffer that drove it in the
+# netlist. Left in place, the old net keeps the port's name and the written
+# netlist gives the port two drivers, so dead drivers are removed.
+proc remove_dead_net {net} {
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
     }
   }
-  set flops [lsort -real -index 2 $flops]
-  set chains 8
-  unset_dont_touch [get_nets scan_tie_lo]
-  set per_chain [expr {int(ceil([llength $flops] / double($chains)))}]
+  set inputs {}
+  if {$driver ne "" && ![[$driver getMaster] isBlock]} {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_dead_net $input
+  }
+}
+
+proc connect_sink {sink net} {
+  set old [$sink getNet]
+  $sink disconnect
+  $sink connect $net
+  if {$old ne "NULL" && $old ne $net} {
+    remove_dead_net $old
+  }
+}
+
+proc stitch_segment {block flops start sink} {
+  set previous $start
+  foreach entry [lsort -real -index 1 $flops] {
+    set inst [lindex $entry 0]
+    connect_sink [$inst findITerm SI] $previous
+    set qn [$inst findITerm QN]
+    if {[$qn getNet] eq "NULL"} {
+      $qn connect [odb::dbNet_create $block "scan_q_[$inst getId]"]
+    }
+    set previous [$qn getNet]
+  }
+  connect_sink $sink $previous
+  return [llength $flops]
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+}
+
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in {bre_slice bre_search}} {
+    lappend partitions [list $inst [lindex [$inst getLocation] 0]]
+  }
+}
+set partitions [lmap entry [lsort -integer -index 1 $partitions] {lindex $entry 0}]
+
+# Segment edges in x: each partition's west edge closes a segment.
+set edges {}
+foreach partition $partitions {
+  lappend edges [[$partition getBBox] xMin]
+}
+lappend edges [expr {[[$block getDieArea] xMax] + 1}]
+
+set chains 8
+unset_dont_touch [get_nets scan_tie_lo]
+set segment 0
+set lengths {}
+foreach edge $edges {
+  set members {}
+  set rest {}
+  foreach entry $flops {
+    if {[lindex $entry 1] < $edge} {
+      lappend members $entry
+    } else {
+      lappend rest $entry
+    }
+  }
+  set flops $rest
+  set members [lsort -real -index 2 $members]
+  set per_chain [expr {int(ceil([llength $members] / double($chains)))}]
 
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set band [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-
-    foreach entry [lsort -real -index 1 $band] {
-      set inst [lindex $entry 0]
-      set si [$inst findITerm SI]
-      $si disconnect
-      $si connect $previous
-
-      set qn [$inst findITerm QN]
-      if {[$qn getNet] eq "NULL"} {
-        $qn connect [odb::dbNet_create $block "scan_q_[$inst getId]"]
-      }
-      set previous [$qn getNet]
+    if {$segment == 0} {
+      set start [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    } else {
+      set west [lindex $partitions [expr {$segment - 1}]]
+      set start [[$west findITerm "scan_out\[$chain\]"] getNet]
     }
-
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    $scan_out disconnect
-    $scan_out connect $previous
+    if {$segment < [llength $partitions]} {
+      set east [lindex $partitions $segment]
+      set gate [[[[$east findITerm "scan_in\[$chain\]"] getNet] getFirstOutput] getInst]
+      set sink [$gate findITerm A]
+    } else {
+      set sink [$block findBTerm "scan_out\[$chain\]"]
+    }
+    set band [lrange $members [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    lappend lengths [stitch_segment $block $band $start $sink]
   }
+  puts "place: segment $segment, [llength $members] scan flops, chain lengths [lrange $lengths end-7 end]"
+  incr segment
+}
 
-  odb::dbInst_destroy [$block findInst u_scan_tie]
-  odb::dbNet_destroy [$block findNet scan_tie_lo]
-  puts "place: [llength $flops] scan flops in $chains chains of up to $per_chain"
+# The scan tie goes with its last SI pin.
+if {[$block findInst u_scan_tie] ne "NULL"} {
+  error "place: u_scan_tie still drives [llength [[$block findNet scan_tie_lo] getITerms]] pins after stitching"
 }
 
 # ELECTRICAL REPAIR

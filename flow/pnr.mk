@@ -19,12 +19,22 @@ LEF_FILES += $(foreach p,$(PARTITIONS),build/$(p)/$(p).lef)
 endif
 
 LIB_GROUPS := AO_%_211120 INVBUF_%_220122 OA_%_211120 SIMPLE_%_211120
-SS_LIB_FILES := $(foreach vt,RVT LVT SLVT,\
-                  $(foreach g,$(LIB_GROUPS),$(LIB_CACHE)/asap7sc7p5t_$(subst %,$(vt)_SS_nldm,$(g)).lib) \
-                  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
-                $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# One list per corner: slow (SS), typical (TT) and fast (FF). The SRAM has a
+# typical view only, which every corner reads with a wider derate.
+corner_libs = $(foreach vt,RVT LVT SLVT,\
+                $(foreach g,$(LIB_GROUPS),$(LIB_CACHE)/asap7sc7p5t_$(subst %,$(vt)_$(1)_nldm,$(g)).lib) \
+                $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+              $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+SS_LIB_FILES := $(call corner_libs,SS)
+FF_LIB_FILES := $(call corner_libs,FF)
+TT_LIB_FILES := $(call corner_libs,TT)
+
+# The top reads the routed partitions' views of each corner.
 ifeq ($(LEVEL),bre_top)
-SS_LIB_FILES += $(foreach p,$(PARTITIONS),build/$(p)/$(p)_ss.lib)
+SS_LIB_FILES += $(foreach p,$(PARTITIONS),build/$(p)/$(p)_slow.lib)
+FF_LIB_FILES += $(foreach p,$(PARTITIONS),build/$(p)/$(p)_fast.lib)
+TT_LIB_FILES += $(foreach p,$(PARTITIONS),build/$(p)/$(p)_typical.lib)
 endif
 
 $(LIB_CACHE)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
@@ -46,14 +56,15 @@ MAX_LAYER_bre_top := M7
 
 # STAGE ENVIRONMENT
 export LEVEL THREADS PLATFORM_DIR BUILD_DIR STRIP_HEIGHT
-export LEF_FILES SS_LIB_FILES
+export LEF_FILES SS_LIB_FILES FF_LIB_FILES TT_LIB_FILES
 export UTILIZATION := $(UTILIZATION_$(LEVEL))
 export MAX_LAYER := $(MAX_LAYER_$(LEVEL))
 export SDC_FUNC := constraints/$(LEVEL)_func.sdc
+export SDC_SHIFT := constraints/$(LEVEL)_shift.sdc
 export CHECKS_TCL := flow/checks.tcl
 export QT_QPA_PLATFORM := offscreen
 
-SDC_INPUTS := $(SDC_FUNC) $(wildcard constraints/bre_partition.sdc constraints/queries.tcl) $(CHECKS_TCL)
+SDC_INPUTS := $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/bre_partition.sdc constraints/queries.tcl) $(CHECKS_TCL)
 SETTINGS := $(LEVEL) $(STRIP_HEIGHT) $(UTILIZATION) $(MAX_LAYER) $(THREADS)
 
 # A stage reruns when its script, its inputs or the settings change.
@@ -79,23 +90,48 @@ $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/pdn.odb $(SS_LIB_FILES) FORCE
 $(BUILD_DIR)/placed_timing.rpt: $(BUILD_DIR)/placed.odb FORCE
 	$(call run_stage,report_placed,$@,$< $(SDC_INPUTS))
 
-$(BUILD_DIR)/$(LEVEL).lef: $(BUILD_DIR)/placed.odb FORCE
-	$(call run_stage,abstract,$@,$< $(SDC_INPUTS))
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(FF_LIB_FILES) FORCE
+	$(call run_stage,cts,$@,$< flow/corners.tcl $(SDC_INPUTS) $(filter build/%,$(SS_LIB_FILES) $(FF_LIB_FILES)))
 
-# The top reads the placed partitions' abstracts and SS timing views.
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb FORCE
+	$(call run_stage,route,$@,$< flow/corners.tcl $(SDC_INPUTS))
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/route.odb FORCE
+	$(call run_stage,finish,$@,$< flow/corners.tcl $(SDC_INPUTS))
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb FORCE
+	$(STAGE) $(BUILD_DIR)/gds.key $@ "$(SETTINGS)" flow/gds.py $(BUILD_DIR)/final.def $(PARTITION_GDS) -- \
+	  sh -c 'PARTITION_GDS="$(PARTITION_GDS)" klayout -zz -r flow/gds.py > $(BUILD_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/gds.log; exit 1; }'
+
+# Each corner's view is written in a session of its own.
+VIEW_CORNERS := slow typical fast
+$(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(LEVEL)_$(corner).lib): $(BUILD_DIR)/$(LEVEL)_%.lib: $(BUILD_DIR)/final.odb $(TT_LIB_FILES) FORCE
+	mkdir -p $(BUILD_DIR)/logs
+	$(STAGE) $(BUILD_DIR)/views_$*.key $@ "$(SETTINGS) $*" flow/views.tcl $< flow/corners.tcl $(SDC_INPUTS) -- \
+	  sh -c 'VIEW_CORNER=$* $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/views.tcl \
+	    > $(BUILD_DIR)/logs/views_$*.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/views_$*.log; exit 1; }'
+
+# The top reads the routed partitions' views, layouts and abstracts.
+PARTITION_GDS := $(if $(filter bre_top,$(LEVEL)),$(foreach p,$(PARTITIONS),build/$(p)/final.gds))
+
 .PHONY: top_views
 top_views:
 	for level in $(PARTITIONS); do \
-	  $(MAKE) --no-print-directory abstract LEVEL=$$level || exit 1; \
+	  $(MAKE) --no-print-directory final LEVEL=$$level || exit 1; \
 	done
 
-.PHONY: scan floorplan pdn place report_placed abstract check_floorplan FORCE
+.PHONY: scan floorplan pdn place report_placed cts route finish gds views final check_floorplan FORCE
 scan: $(BUILD_DIR)/scan.odb
 floorplan: $(BUILD_DIR)/floorplan.odb
 pdn: $(BUILD_DIR)/pdn.odb
 place: $(BUILD_DIR)/placed.odb
 report_placed: $(BUILD_DIR)/placed_timing.rpt
-abstract: $(BUILD_DIR)/$(LEVEL).lef
+cts: $(BUILD_DIR)/cts.odb
+route: $(BUILD_DIR)/route.odb
+finish: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(LEVEL)_$(corner).lib)
+final: gds views
 
 check_floorplan: $(BUILD_DIR)/placed.odb
 	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl

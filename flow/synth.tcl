@@ -37,8 +37,8 @@ if {$level eq "bre_top"} {
         lappend slang_args --blackboxed-module $partition
     }
 
-    # The two beat banks hold equal data and would be merged into one, but
-    # the floorplan places one beside each pair of slices.
+    # The beat banks stay modules of their own, so the floorplan can keep
+    # each beside its slice's beat pins.
     lappend slang_args --keep-hierarchy
 }
 foreach setting [split [expr {[info exists ::env(PARAMS)] ? $::env(PARAMS) : ""}]] {
@@ -82,8 +82,10 @@ opt_clean -purge
 # CLOCK GATES
 
 # SE is tied low here and taken to scan_en by the scan step. Groups under
-# 16 flops keep their enable mux, because the gate costs more than it saves.
-clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 16
+# 80 flops keep their enable mux. The slice's 72-flop groups sat behind the
+# lanes' own clock gates, two subtrees deep, and the tree builder left them
+# 330 ps after the ungated flops at SS. The pass takes no selection.
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 80
 
 # FLOPS
 

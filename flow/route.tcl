@@ -1,0 +1,59 @@
+set_thread_count $::env(THREADS)
+read_db $::env(BUILD_DIR)/cts.odb
+source flow/corners.tcl
+read_repair_corners
+
+set level $::env(LEVEL)
+set max_layer $::env(MAX_LAYER)
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+source $::env(CHECKS_TCL)
+read_checked_sdc $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+if {$level eq "bre_top"} {
+  unset_case_analysis [get_ports test_mode]
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+unset_dont_use {HB*xp67_ASAP7_75t_*}
+
+# GLOBAL ROUTE
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment M2-$max_layer 0.3
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $::env(BUILD_DIR)/route_congestion.rpt
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/route_congestion_incremental.rpt
+
+estimate_parasitics -global_routing
+utl::report "route: after repair on global routes"
+report_worst_slack -max
+report_worst_slack -min
+
+# FILL
+# Fill goes in ahead of detailed routing, so the router sees its rails and
+# no decap lands beside a finished wire.
+filler_placement {DECAP*_ASAP7_75t_R FILLER*_ASAP7_75t_R DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_SL FILLER*_ASAP7_75t_SL}
+check_placement -verbose
+global_connect
+
+# DETAILED ROUTE
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer $max_layer \
+  -output_drc $::env(BUILD_DIR)/route_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+check_antennas -report_file $::env(BUILD_DIR)/antenna.rpt
+
+write_db $::env(BUILD_DIR)/route.odb
