@@ -100,3 +100,10 @@ fourstate:
 
 scan_shift:
 	scripts/scan_shift.sh
+
+# Both read the full sign-off runs of all three levels under build/signoff.
+flat_timing:
+	sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+targets:
+	python3 scripts/targets.py
