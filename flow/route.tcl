@@ -5,6 +5,10 @@ read_repair_corners
 
 set level $::env(LEVEL)
 set max_layer $::env(MAX_LAYER)
+set legalize_options {}
+if {$level eq "bre_top"} {
+  set legalize_options {-max_displacement {2000 400}}
+}
 
 # CONSTRAINTS
 set ::clock_tree_built 1
@@ -21,6 +25,13 @@ unset_dont_use {HB*xp67_ASAP7_75t_*}
 # GLOBAL ROUTE
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment M2-$max_layer 0.3
+
+# Over the partitions the top has M6 and M7 alone, which carry straight
+# buses with few bends. The 30% detour reserve there left 27,387 overflows
+# on the trial placement and none is needed for straight wires.
+if {$level eq "bre_top"} {
+  set_global_routing_layer_adjustment M6-M7 0.1
+}
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $::env(BUILD_DIR)/route_congestion.rpt
 
@@ -32,7 +43,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
-detailed_placement
+detailed_placement {*}$legalize_options
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/route_congestion_incremental.rpt
 
 estimate_parasitics -global_routing
@@ -49,8 +60,6 @@ global_connect
 
 # DETAILED ROUTE
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer $max_layer \
   -output_drc $::env(BUILD_DIR)/route_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1

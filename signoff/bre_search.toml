@@ -33,8 +33,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops and the chains are stitched during placement"
 
-[[allow]]
-what = "unread_input"
-names = ["cfg_peak_margin"]
-reason = "the peak-rule margin is reserved in the base revision and is read only by the peak-rule revision"
-

@@ -62,6 +62,145 @@ name = "fakeram_256x128"
 [power]
 macro_mw.fakeram_256x128 = 0.02
 # BUMP FEED POINTS (written by scripts/bump_sources.tcl)
+sources.VDD = [
+  ["M9", 18.528, 19.120],
+  ["M9", 18.528, 69.120],
+  ["M9", 18.528, 119.120],
+  ["M9", 29.328, 19.120],
+  ["M9", 29.328, 69.120],
+  ["M9", 29.328, 119.120],
+  ["M9", 72.528, 19.120],
+  ["M9", 72.528, 69.120],
+  ["M9", 72.528, 119.120],
+  ["M9", 126.528, 19.120],
+  ["M9", 126.528, 69.120],
+  ["M9", 126.528, 119.120],
+  ["M9", 169.728, 19.120],
+  ["M9", 169.728, 69.120],
+  ["M9", 169.728, 119.120],
+  ["M9", 180.528, 19.120],
+  ["M9", 180.528, 69.120],
+  ["M9", 180.528, 119.120],
+  ["M9", 223.728, 19.120],
+  ["M9", 223.728, 69.120],
+  ["M9", 223.728, 119.120],
+  ["M9", 277.728, 19.120],
+  ["M9", 277.728, 69.120],
+  ["M9", 277.728, 119.120],
+  ["M9", 320.928, 19.120],
+  ["M9", 320.928, 69.120],
+  ["M9", 320.928, 119.120],
+  ["M9", 331.728, 19.120],
+  ["M9", 331.728, 69.120],
+  ["M9", 331.728, 119.120],
+  ["M9", 374.928, 19.120],
+  ["M9", 374.928, 69.120],
+  ["M9", 374.928, 119.120],
+  ["M9", 418.128, 19.120],
+  ["M9", 418.128, 69.120],
+  ["M9", 418.128, 119.120],
+  ["M9", 428.928, 19.120],
+  ["M9", 428.928, 69.120],
+  ["M9", 428.928, 119.120],
+  ["M9", 472.128, 19.120],
+  ["M9", 472.128, 69.120],
+  ["M9", 472.128, 119.120],
+  ["M9", 482.928, 19.120],
+  ["M9", 482.928, 69.120],
+  ["M9", 482.928, 119.120],
+  ["M9", 526.128, 19.120],
+  ["M9", 526.128, 69.120],
+  ["M9", 526.128, 119.120],
+  ["M9", 569.328, 19.120],
+  ["M9", 569.328, 69.120],
+  ["M9", 569.328, 119.120],
+  ["M9", 580.128, 19.120],
+  ["M9", 580.128, 69.120],
+  ["M9", 580.128, 119.120],
+  ["M9", 623.328, 19.120],
+  ["M9", 623.328, 69.120],
+  ["M9", 623.328, 119.120],
+  ["M9", 677.328, 19.120],
+  ["M9", 677.328, 69.120],
+  ["M9", 677.328, 119.120],
+  ["M9", 720.528, 19.120],
+  ["M9", 720.528, 69.120],
+  ["M9", 720.528, 119.120],
+  ["M9", 731.328, 19.120],
+  ["M9", 731.328, 69.120],
+  ["M9", 731.328, 119.120],
+]
+sources.VSS = [
+  ["M9", 5.728, 19.120],
+  ["M9", 5.728, 69.120],
+  ["M9", 5.728, 119.120],
+  ["M9", 48.928, 19.120],
+  ["M9", 48.928, 69.120],
+  ["M9", 48.928, 119.120],
+  ["M9", 92.128, 19.120],
+  ["M9", 92.128, 69.120],
+  ["M9", 92.128, 119.120],
+  ["M9", 102.928, 19.120],
+  ["M9", 102.928, 69.120],
+  ["M9", 102.928, 119.120],
+  ["M9", 146.128, 19.120],
+  ["M9", 146.128, 69.120],
+  ["M9", 146.128, 119.120],
+  ["M9", 156.928, 19.120],
+  ["M9", 156.928, 69.120],
+  ["M9", 156.928, 119.120],
+  ["M9", 200.128, 19.120],
+  ["M9", 200.128, 69.120],
+  ["M9", 200.128, 119.120],
+  ["M9", 243.328, 19.120],
+  ["M9", 243.328, 69.120],
+  ["M9", 243.328, 119.120],
+  ["M9", 254.128, 19.120],
+  ["M9", 254.128, 69.120],
+  ["M9", 254.128, 119.120],
+  ["M9", 297.328, 19.120],
+  ["M9", 297.328, 69.120],
+  ["M9", 297.328, 119.120],
+  ["M9", 351.328, 19.120],
+  ["M9", 351.328, 69.120],
+  ["M9", 351.328, 119.120],
+  ["M9", 394.528, 19.120],
+  ["M9", 394.528, 69.120],
+  ["M9", 394.528, 119.120],
+  ["M9", 405.328, 19.120],
+  ["M9", 405.328, 69.120],
+  ["M9", 405.328, 119.120],
+  ["M9", 448.528, 19.120],
+  ["M9", 448.528, 69.120],
+  ["M9", 448.528, 119.120],
+  ["M9", 502.528, 19.120],
+  ["M9", 502.528, 69.120],
+  ["M9", 502.528, 119.120],
+  ["M9", 545.728, 19.120],
+  ["M9", 545.728, 69.120],
+  ["M9", 545.728, 119.120],
+  ["M9", 556.528, 19.120],
+  ["M9", 556.528, 69.120],
+  ["M9", 556.528, 119.120],
+  ["M9", 599.728, 19.120],
+  ["M9", 599.728, 69.120],
+  ["M9", 599.728, 119.120],
+  ["M9", 642.928, 19.120],
+  ["M9", 642.928, 69.120],
+  ["M9", 642.928, 119.120],
+  ["M9", 653.728, 19.120],
+  ["M9", 653.728, 69.120],
+  ["M9", 653.728, 119.120],
+  ["M9", 696.928, 19.120],
+  ["M9", 696.928, 69.120],
+  ["M9", 696.928, 119.120],
+  ["M9", 707.728, 19.120],
+  ["M9", 707.728, 69.120],
+  ["M9", 707.728, 119.120],
+  ["M9", 750.928, 19.120],
+  ["M9", 750.928, 69.120],
+  ["M9", 750.928, 119.120],
+]
 # END OF BUMP FEED POINTS
 
 [[macro]]
