@@ -1,12 +1,13 @@
 Runs
 ====
 
-Each row is one run of the flow from synthesis to placement. Timing is at SS
-(0.63 V, 100 C) after placement, with estimated wires, ideal clocks, scan
-flops, clock gates, 5% derates and the SDC's uncertainty, before any
-``repair_timing``. Hold is the worst hold slack at SS. Overflow is the total
-of global routing with a layer adjustment of 0.3. No run has reached detailed
-routing, so there is no DRC count yet.
+Each row is one run of the flow. Up to ``place_r1`` timing is at SS (0.63 V,
+100 C) after placement, with estimated wires, ideal clocks, scan flops, clock
+gates, 5% derates and the SDC's uncertainty, before any ``repair_timing``,
+and hold is the worst hold slack at SS. From ``route_r1`` on, routed figures
+are the sign-off command's (extracted, propagated clocks, setup at SS, hold
+at FF). Overflow is the total of global routing with a layer adjustment of
+0.3 unless the record says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -121,6 +122,46 @@ routing, so there is no DRC count yet.
      - not run
      - 93,724
      - `place_r1.rst`
+   * - ``route_r1``
+     - ``bre_slice``
+     - routed, GDS, views
+     - +8.7
+     - 0
+     - -3.1 (FF)
+     - 0
+     - 0
+     - 8,524
+     - `route_r1.rst`
+   * - ``route_r1``
+     - ``bre_search``
+     - routed, GDS, views
+     - +28.4
+     - 0
+     - -22.6 (FF)
+     - 0
+     - 0
+     - 9,107
+     - `route_r1.rst`
+   * - ``place_r2``
+     - ``bre_top`` (placed partition views)
+     - placed, probe route
+     - -468
+     - -53.7
+     - 23
+     - 141,983 (27,387 at 0.1 on M6 and M7)
+     - not run
+     - see record
+     - `place_r2.rst`
+   * - ``route_r1``
+     - ``bre_top``
+     - clock tree; global route not finished
+     - -46.6 (after the tree)
+     - -0.11
+     - -1.9 (both corners)
+     - not finished
+     - not run
+     - see record
+     - `place_r2.rst`
 
 Partition areas include their four SRAMs (5,618 um2), and the top's includes
 its five partitions as blocks (91,408 um2).
