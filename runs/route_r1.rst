@@ -66,6 +66,14 @@ that also feed the lanes' operand muxes, and setup fell from +12 to -157 ps
 setup and +8.7 ps hold (504 hold buffers), the search at +10.2 and +8.6
 (3,025, mostly at the SRAM inputs).
 
+Scan
+----
+
+``scripts/scan_shift.sh`` on both final netlists: every chain traced and
+shifted end to end, slice 8 x 269 flops (all inverting), search 7 x 544 and
+one of 539. The chains run from ``scan_in[j]`` to ``scan_out[j]`` with no
+second driver on the ports since placement removes the RTL's ties.
+
 What is open
 ------------
 

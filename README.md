@@ -38,6 +38,7 @@ Figures that touch the SRAM rest on its typical-only view and are estimates.
 | clock spread at port registers | 5% of the period (47 ps) | slice 139 ps, search 121 ps | `route_r1` |
 | power (workload, TT) | | slice 22.5 mW, search 15.3 mW | `route_r1` |
 | coverage | 90% of lines and branches | 100% and 100% at every level | CI |
+| scan chains | 8 per level, each shifting end to end | slice 8 x 269, search 7 x 544 + 539, all pass; top not built | `make scan_shift` |
 
 Closed:
 
