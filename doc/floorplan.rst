@@ -251,6 +251,51 @@ share to be met with margin. The top's share depends on the bump pitch and is
 judged by the sign-off IR check.
 
 
+Routing over the partitions
+---------------------------
+
+Over a partition the top has M6 (horizontal) and M7 (vertical) alone, so
+every net that crosses a partition from west to east runs on M6: the 512-bit
+beat bus, the partial sums of slices 0 and 3 and the result bus, 548 to 754
+nets per partition. M6 has about 2,000 tracks over the partition height.
+
+OpenROAD's global router halves a layer's capacity wherever a macro's
+abstract obstructs the layer below it, for the wide vias that a transition
+between layers may need. With the partitions' M5 obstructed in their
+abstracts, M6 kept half its tracks over every partition and global routing
+overflowed (run ``route_r1``: 13,037 overflows after three rounds on that
+run's clock tree). The flow therefore writes two abstracts of each
+partition: the complete one for hand-off and sign-off, and one for the top's
+own flow that leaves M5 out of the obstructions. The top then blocks M5 over
+each partition with a routing obstruction of its own, which the router does
+not halve the layer above for. On the same tree this left no overflow, with
+M6 33% used. The top's obstructions only steer its routing and are removed
+before the final database and DEF are written.
+
+
+Clock distribution
+------------------
+
+Each partition builds its own tree. The tree builder balances branches
+behind clock gates against free ones only coarsely: in ``route_r1`` the
+slice's registers behind gates were clocked 290 to 400 ps after the clock
+pin at the slow corner and the free ones 175 to 270 ps, and the port
+registers spread 139 ps from their mean (the specification allows 5% of the
+period, 47 ps). After the tree, each group of sinks that is clocked early
+gets a local buffer beside it, and then one buffer ahead of that a round,
+until it reaches the third quartile of all sinks' arrivals. In
+run ``route_r2`` the slice's sinks spread 41 ps after the tree (341 to 382 ps)
+instead of 209.
+
+The top builds its own trunk. A root buffer stands in the channel west of the
+search, the middle of the strip, and the trunk runs west and east from it
+with one buffer per region or channel. A hop over a partition is mostly
+wire, so each tap gets pad buffers until it is clocked within about 13 ps of
+the latest tap at the slow corner. Each partition's clock pin hangs on the
+tap beside it, and each region's sinks hang behind two delay buffers on
+theirs; the tree builder builds the branches below, and the top's sinks are
+then balanced like a partition's.
+
 Taps and rows
 -------------
 

@@ -1,6 +1,7 @@
 set_thread_count $::env(THREADS)
 read_db $::env(BUILD_DIR)/placed.odb
 source flow/corners.tcl
+source flow/groups.tcl
 read_repair_corners
 
 set block [ord::get_db_block]
@@ -42,9 +43,9 @@ if {$level ne "bre_top"} {
 # TOP CLOCK TRUNK
 # On the strip the tree builder's own topology gave the top's registers
 # 720 um of average sink wire and 1.6 ns of latency. The top instead gets a
-# trunk of one buffer per region or channel, west to east at mid-height, and
-# the tree builder only builds each region's branch. A partition's clock pin
-# hangs on the trunk beside it. Each branch starts behind two delay buffers,
+# trunk of one buffer per region or channel at mid-height, and the tree
+# builder only builds each region's branch. A partition's clock pin hangs on
+# the trunk beside it. Each branch starts behind two delay buffers,
 # so that the top's registers are clocked about when the partitions'
 # registers are, which the views put 66 to 214 ps behind their clock pins.
 if {$level eq "bre_top"} {
@@ -108,13 +109,95 @@ if {$level eq "bre_top"} {
     return $output
   }
 
-  set previous $root
+  # The trunk starts from a root buffer in the channel nearest the middle of
+  # the strip and runs west and east from there, one buffer per region or
+  # channel. As a single chain from the west it clocked the east region about
+  # 470 ps after the west one (route_r1's tree). Each tap then gets pad
+  # buffers until it is clocked with the latest tap at the slow corner: a
+  # hop over a partition is mostly wire (85 ps at the fast corner in a
+  # trial), so pads counted by hops came out far short.
+  # The sinks leave the root net first, so it carries only the trunk while
+  # the taps are measured.
+  foreach iterm $partition_pins {
+    $iterm disconnect
+  }
+  foreach index [array names sinks] {
+    foreach iterm $sinks($index) {
+      $iterm disconnect
+    }
+  }
+  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+  set span_count [llength $spans]
+  set centre_x [$core xMin]
+  for {set index 0} {$index < $span_count} {incr index} {
+    set x [expr {([lindex $spans $index 0] + [lindex $spans $index 1]) / 2}]
+    if {abs($x - $middle) < abs($centre_x - $middle)} {
+      set centre_x $x
+    }
+  }
+  set root_net [add_buffer $block $trunk_master clk_root $centre_x [expr {$mid_y - 6480}] $root]
+  set west {}
+  set east {}
+  for {set index 0} {$index < $span_count} {incr index} {
+    set x [expr {([lindex $spans $index 0] + [lindex $spans $index 1]) / 2}]
+    if {$x <= $centre_x} {
+      set west [linsert $west 0 $index]
+    } else {
+      lappend east $index
+    }
+  }
+  foreach side [list $west $east] {
+    set previous $root_net
+    set hops 0
+    foreach index $side {
+      incr hops
+      set x [expr {([lindex $spans $index 0] + [lindex $spans $index 1]) / 2}]
+      set trunk($index) [add_buffer $block $trunk_master clk_trunk_$index $x $mid_y $previous]
+      set previous $trunk($index)
+      set hop($index) $hops
+      set tap($index) $trunk($index)
+      set tap_driver($index) clk_trunk_$index
+      set pads($index) 0
+    }
+  }
+  set pad_master [$db findMaster BUFx4_ASAP7_75t_L]
+  set_propagated_clock [all_clocks]
+  for {set round 0} {$round < 24} {incr round} {
+    estimate_parasitics -placement
+    for {set index 0} {$index < $span_count} {incr index} {
+      set arrival($index) [get_property [get_pins $tap_driver($index)/Y] arrival_max_rise]
+    }
+    # The target is the latest tap as first measured, so that a pad that
+    # overshoots does not move it.
+    if {$round == 0} {
+      set latest [tcl::mathfunc::max {*}[lmap index [array names arrival] {set arrival($index)}]]
+    }
+    set added 0
+    for {set index 0} {$index < $span_count} {incr index} {
+      # A pad adds about 26 ps at the slow corner, so a tap within half of
+      # that of the latest one stays as it is.
+      if {$arrival($index) < $latest - 13} {
+        set x [expr {([lindex $spans $index 0] + [lindex $spans $index 1]) / 2}]
+        set name clk_pad_${index}_$pads($index)
+        set tap($index) [add_buffer $block $pad_master $name $x \
+          [expr {$mid_y - 8640 - 2160 * $pads($index)}] $tap($index)]
+        set tap_driver($index) $name
+        incr pads($index)
+        incr added
+      }
+    }
+    if {!$added} {
+      break
+    }
+  }
+  for {set index 0} {$index < $span_count} {incr index} {
+    puts "cts: tap $index, $hop($index) trunk hops and $pads($index) pads, [format %.1f $arrival($index)] ps"
+  }
+
   set branch_nets {}
-  foreach span $spans index [lsearch -all $spans *] {
-    set x [expr {([lindex $span 0] + [lindex $span 1]) / 2}]
-    set trunk($index) [add_buffer $block $trunk_master clk_trunk_$index $x $mid_y $previous]
-    set previous $trunk($index)
-    set branch [add_buffer $block $delay_master clk_delay_${index}_0 $x [expr {$mid_y + 2160}] $trunk($index)]
+  for {set index 0} {$index < $span_count} {incr index} {
+    set x [expr {([lindex $spans $index 0] + [lindex $spans $index 1]) / 2}]
+    set branch [add_buffer $block $delay_master clk_delay_${index}_0 $x [expr {$mid_y + 2160}] $tap($index)]
     set branch [add_buffer $block $delay_master clk_delay_${index}_1 $x [expr {$mid_y + 4320}] $branch]
     foreach iterm $sinks($index) {
       $iterm disconnect
@@ -127,8 +210,8 @@ if {$level eq "bre_top"} {
     lassign [$iterm getAvgXY] found x y
     set index [region_of $spans $x]
     $iterm disconnect
-    $iterm connect $trunk($index)
-    puts "cts: [[$iterm getInst] getName] clock on [$trunk($index) getName]"
+    $iterm connect $tap($index)
+    puts "cts: [[$iterm getInst] getName] clock on [$tap($index) getName]"
   }
 
   # Gated branches get a tree only where they are listed. Their nets are
@@ -147,12 +230,15 @@ if {$level eq "bre_top"} {
   lappend tree_options -clk_nets $branch_nets
 }
 
+# Sink clusters of at most 16 within 30 um: at 24 and 40 um a leaf buffer in
+# the search drove 17 sinks over 43 um with 79 ps of clock slew at TT (the
+# limit is 60; route_r1).
 clock_tree_synthesis {*}$tree_options \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -sink_clustering_size 24 \
-  -sink_clustering_max_diameter 40 \
+  -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 30 \
   -apply_ndr none \
   -dont_use_dummy_load
 
@@ -189,10 +275,101 @@ if {$level eq "bre_top"} {
   puts "cts: $moved clock buffers moved off the partitions"
 }
 
+# CLOCK LEAF BALANCE
+# The tree builder balances gated against free branches only coarsely: in
+# route_r1 the slice's registers behind clock gates were clocked at 290 to
+# 400 ps at the slow corner and the free ones at 175 to 270, so the port
+# registers spread 139 ps from their mean (the limit is 47). Each group of
+# sinks clocked early gets a local buffer beside it, and then one buffer
+# ahead of that a round, until it reaches the third quartile of all sinks'
+# arrivals. Partitions' clock pins at the top are left alone: their
+# registers sit behind their own trees.
+proc clock_sink_groups {} {
+  set groups [dict create]
+  foreach pin [concat [get_pins -quiet -hierarchical */CLK] [get_pins -quiet -hierarchical */clk]] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]] ||
+        [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      continue
+    }
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  return $groups
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc balance_clock_leaves {local_cell step_cell max_rounds tolerance} {
+  estimate_parasitics -placement
+  set groups [clock_sink_groups]
+  set arrivals {}
+  dict for {net pins} $groups {
+    foreach pin $pins {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set target [lindex $arrivals [expr {3 * [llength $arrivals] / 4}]]
+  utl::report "cts: [llength $arrivals] clock sinks at [format %.1f [lindex $arrivals 0]] to [format %.1f [lindex $arrivals end]] ps, target [format %.1f $target] ps"
+
+  # An SRAM's clock pin (25 fF) always gets a buffer of its own beside it.
+  # Left on a shared net of the tree, it made that net's wire 150 ps slow
+  # once global routing had taken it round the SRAMs (route_r2 trial).
+  set chains {}
+  dict for {net pins} $groups {
+    set rams [lsearch -all -inline -glob $pins */clk]
+    set flops [lsearch -all -inline -not -glob $pins */clk]
+    foreach ram $rams {
+      lappend chains {*}[buffer_groups $net [list [lindex [located_loads $ram] 0]] $local_cell clk_local]
+    }
+    if {[llength $flops] && [mean_arrival $flops] < $target - $tolerance} {
+      lappend chains {*}[buffer_groups $net [split_loads [located_loads $flops] 12 40] $local_cell clk_local]
+    }
+  }
+  utl::report "cts: [llength $chains] local clock buffers"
+
+  for {set round 0} {$round < $max_rounds} {incr round} {
+    estimate_parasitics -placement
+    set next {}
+    set added 0
+    foreach chain $chains {
+      lassign $chain head pins
+      if {[mean_arrival $pins] < $target - $tolerance} {
+        set head_pin [get_pins $head/A]
+        insert_buffer -net [get_full_name [get_nets -of_objects $head_pin]] -load_pins $head_pin \
+          -buffer_cell $step_cell -location [pin_xy $head_pin] -buffer_name clk_step -net_name clk_step_net
+        set head [inserted_buffer $head_pin]
+        incr added
+      }
+      lappend next [list $head $pins]
+    }
+    set chains $next
+    utl::report "cts: round $round, $added step buffers"
+    if {!$added} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  set arrivals {}
+  dict for {net pins} [clock_sink_groups] {
+    foreach pin $pins {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  utl::report "cts: clock sinks now at [format %.1f [tcl::mathfunc::min {*}$arrivals]] to [format %.1f [tcl::mathfunc::max {*}$arrivals]] ps"
+}
+
 # TREE REPAIR
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
+balance_clock_leaves BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L 12 10
 detailed_placement {*}$legalize_options
 
 # TIMING REPAIR
@@ -204,6 +381,16 @@ read_checked_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
 if {$level eq "bre_top"} {
   unset_case_analysis [get_ports test_mode]
+}
+# With both corners loaded, the divided AXI4-Lite clock takes the slow
+# corner's latency up to its divider at the fast corner too (a trial of this
+# tree showed hold misses of up to 243 ps between clk and axil_clk). Hold
+# repair here leaves the paths between the two clocks alone; sign-off and
+# scripts/flat_timing.tcl time them one corner at a time. These exceptions
+# stay in this session and are not in the SDC.
+if {$level eq "bre_top"} {
+  set_false_path -hold -from [get_clocks axil_clk] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks axil_clk]
 }
 estimate_parasitics -placement
 report_clock_skew -setup -scenes slow

@@ -1,5 +1,5 @@
 set_thread_count $::env(THREADS)
-read_db $::env(BUILD_DIR)/route.odb
+read_db $::env(BUILD_DIR)/eco.odb
 source flow/corners.tcl
 read_repair_corners
 
@@ -9,6 +9,11 @@ set level $::env(LEVEL)
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
 global_connect
+# The top's M5 obstructions over the partitions only steered its routing,
+# and stay out of the layout.
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
 write_db $::env(BUILD_DIR)/final.odb
 write_def $::env(BUILD_DIR)/final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(BUILD_DIR)/final.v

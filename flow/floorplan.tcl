@@ -130,6 +130,16 @@ if {$level eq "bre_top"} {
     set orient [expr {$name in [lrange $slices 2 3] ? "MY" : "R0"}]
     place_macro -macro_name $name -location [list $x $y_margin] -orientation $orient
   }
+
+  # The partitions' own copy of the abstract leaves M5 unobstructed (see
+  # views.tcl), so the top blocks M5 over each partition here.
+  set m5 [[[ord::get_db] getTech] findLayer M5]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
 }
 
 # BEAT BANK REGIONS

@@ -182,6 +182,26 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 
+# FLAG COLUMN
+# The search writes its flag column from a kept tie and buffer (see its RTL),
+# and repair leaves a net that a tie holds constant alone, so in route_r1 the
+# kept buffer drove all 256 flag rows with 2.44 ns of slew at the slow
+# corner. Each group of at most 16 rows gets a buffer of its own, and one
+# strong buffer beside the kept one drives those.
+source flow/groups.tcl
+set flag_buffer [$block findInst u_flag_buffer]
+if {$flag_buffer ne "NULL"} {
+  set flag_net [get_full_name [get_nets -of_objects [get_pins u_flag_buffer/Y]]]
+  set loads [get_pins -of_objects [get_nets $flag_net] -filter "direction == input"]
+  set groups [split_loads [located_loads $loads] 16 60]
+  set buffers [buffer_groups $flag_net $groups BUFx4_ASAP7_75t_R flag_row]
+  lassign [pin_xy [get_pins u_flag_buffer/Y]] x y
+  set heads [lmap buffer $buffers {get_pins [lindex $buffer 0]/A}]
+  insert_buffer -net $flag_net -load_pins $heads -buffer_cell BUFx12f_ASAP7_75t_R \
+    -location [list $x $y] -buffer_name flag_root -net_name flag_root_net
+  utl::report "place: flag column of [llength $loads] rows behind [llength $buffers] buffers"
+}
+
 # LEGALIZATION
 detailed_placement
 optimize_mirroring

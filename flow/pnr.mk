@@ -15,7 +15,7 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
              $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 ifeq ($(LEVEL),bre_top)
-LEF_FILES += $(foreach p,$(PARTITIONS),build/$(p)/$(p).lef)
+LEF_FILES += $(foreach p,$(PARTITIONS),build/$(p)/$(p).top.lef)
 endif
 
 LIB_GROUPS := AO_%_211120 INVBUF_%_220122 OA_%_211120 SIMPLE_%_211120
@@ -69,9 +69,12 @@ SETTINGS := $(LEVEL) $(STRIP_HEIGHT) $(UTILIZATION) $(MAX_LAYER) $(THREADS)
 
 # A stage reruns when its script, its inputs or the settings change.
 # usage: $(call run_stage,SCRIPT,OUTPUT,INPUTS)
+# OpenROAD reads its script as it runs, so it runs a copy: the script in
+# flow/ can then be edited while a stage is under way.
 run_stage = mkdir -p $(BUILD_DIR)/logs && \
   $(STAGE) $(BUILD_DIR)/$(1).key $(2) "$(SETTINGS)" flow/$(1).tcl $(3) -- \
-    sh -c '$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/$(1).tcl \
+    sh -c 'cp flow/$(1).tcl $(BUILD_DIR)/logs/$(1).tcl && \
+      $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(BUILD_DIR)/logs/$(1).tcl \
       > $(BUILD_DIR)/logs/$(1).log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/$(1).log; exit 1; }'
 
 # STAGES
@@ -85,18 +88,23 @@ $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/floorplan.odb FORCE
 	$(call run_stage,pdn,$@,$<)
 
 $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/pdn.odb $(SS_LIB_FILES) FORCE
-	$(call run_stage,place,$@,$< $(SDC_INPUTS) $(filter build/%,$(SS_LIB_FILES)))
+	$(call run_stage,place,$@,$< flow/groups.tcl $(SDC_INPUTS) $(filter build/%,$(SS_LIB_FILES)))
 
 $(BUILD_DIR)/placed_timing.rpt: $(BUILD_DIR)/placed.odb FORCE
 	$(call run_stage,report_placed,$@,$< $(SDC_INPUTS))
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(FF_LIB_FILES) FORCE
-	$(call run_stage,cts,$@,$< flow/corners.tcl $(SDC_INPUTS) $(filter build/%,$(SS_LIB_FILES) $(FF_LIB_FILES)))
+	$(call run_stage,cts,$@,$< flow/corners.tcl flow/groups.tcl $(SDC_INPUTS) $(filter build/%,$(SS_LIB_FILES) $(FF_LIB_FILES)))
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb FORCE
 	$(call run_stage,route,$@,$< flow/corners.tcl $(SDC_INPUTS))
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/route.odb FORCE
+# The ECO stage repairs on the extracted wires of the routed database and
+# routes it again.
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb FORCE
+	$(call run_stage,eco,$@,$< flow/corners.tcl $(SDC_INPUTS))
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.odb FORCE
 	$(call run_stage,finish,$@,$< flow/corners.tcl $(SDC_INPUTS))
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb FORCE
@@ -108,7 +116,8 @@ VIEW_CORNERS := slow typical fast
 $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(LEVEL)_$(corner).lib): $(BUILD_DIR)/$(LEVEL)_%.lib: $(BUILD_DIR)/final.odb $(TT_LIB_FILES) FORCE
 	mkdir -p $(BUILD_DIR)/logs
 	$(STAGE) $(BUILD_DIR)/views_$*.key $@ "$(SETTINGS) $*" flow/views.tcl $< flow/corners.tcl $(SDC_INPUTS) -- \
-	  sh -c 'VIEW_CORNER=$* $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/views.tcl \
+	  sh -c 'cp flow/views.tcl $(BUILD_DIR)/logs/views_$*.tcl && \
+	    VIEW_CORNER=$* $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(BUILD_DIR)/logs/views_$*.tcl \
 	    > $(BUILD_DIR)/logs/views_$*.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/views_$*.log; exit 1; }'
 
 # The top reads the routed partitions' views, layouts and abstracts.
@@ -120,7 +129,7 @@ top_views:
 	  $(MAKE) --no-print-directory final LEVEL=$$level || exit 1; \
 	done
 
-.PHONY: scan floorplan pdn place report_placed cts route finish gds views final check_floorplan FORCE
+.PHONY: scan floorplan pdn place report_placed cts route eco finish gds views final check_floorplan FORCE
 scan: $(BUILD_DIR)/scan.odb
 floorplan: $(BUILD_DIR)/floorplan.odb
 pdn: $(BUILD_DIR)/pdn.odb
@@ -128,10 +137,18 @@ place: $(BUILD_DIR)/placed.odb
 report_placed: $(BUILD_DIR)/placed_timing.rpt
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(LEVEL)_$(corner).lib)
 final: gds views
+
+# A script of one's own (a trial or a report) with the stages' environment:
+# make tcl LEVEL=... SCRIPT=path
+.PHONY: tcl
+tcl:
+	test -n "$(SCRIPT)"
+	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(SCRIPT)
 
 check_floorplan: $(BUILD_DIR)/placed.odb
 	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl

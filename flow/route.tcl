@@ -18,6 +18,16 @@ unset_case_analysis [get_ports scan_en]
 if {$level eq "bre_top"} {
   unset_case_analysis [get_ports test_mode]
 }
+# With both corners loaded, the divided AXI4-Lite clock takes the slow
+# corner's latency up to its divider at the fast corner too (a trial of this
+# tree showed hold misses of up to 243 ps between clk and axil_clk). Hold
+# repair here leaves the paths between the two clocks alone; sign-off and
+# scripts/flat_timing.tcl time them one corner at a time. These exceptions
+# stay in this session and are not in the SDC.
+if {$level eq "bre_top"} {
+  set_false_path -hold -from [get_clocks axil_clk] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks axil_clk]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 unset_dont_use {HB*xp67_ASAP7_75t_*}
@@ -39,12 +49,18 @@ global_route -congestion_iterations 50 -verbose \
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-global_route -start_incremental
+# Repair reads the global routes' parasitics and the router then runs again
+# in full: incremental global routing stopped the search's route_r2 in its
+# first repair round (GRT-0228, an edge's usage counted below zero).
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+# Hold takes a 15 ps margin here: with 5 ps, route_r1 ended 3 to 23 ps short
+# at the fast corner once extracted, and flat timing reads hold inside a
+# block some picoseconds worse than the block alone.
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 detailed_placement {*}$legalize_options
-global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/route_congestion_incremental.rpt
+global_route -congestion_iterations 50 \
+  -congestion_report_file $::env(BUILD_DIR)/route_congestion_repaired.rpt
 
 estimate_parasitics -global_routing
 utl::report "route: after repair on global routes"

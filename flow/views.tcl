@@ -21,5 +21,23 @@ write_timing_model -library_name ${level}_$corner -cell_name $level \
 # The abstract and the constraints as read go with the slow view.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/$level.lef
+
+  # The top's own copy leaves M5 out of the obstructions, and the top blocks
+  # M5 over the partition with a routing obstruction of its own instead. The
+  # global router halves a layer's capacity wherever a macro obstructs the
+  # layer below it, which over the partitions left the top half of M6, its
+  # only horizontal layer there (trial on route_r1's tree: 13,037 overflows
+  # after three rounds, none once the M5 obstruction was the top's).
+  set in [open $::env(BUILD_DIR)/$level.lef]
+  set text [read $in]
+  close $in
+  set obs [string first "  OBS" $text]
+  set kept [regsub {    LAYER M5 ;\n(     RECT[^\n]*\n)+} [string range $text $obs end] ""]
+  if {$kept eq [string range $text $obs end]} {
+    error "views: no M5 obstruction in $level.lef"
+  }
+  set out [open $::env(BUILD_DIR)/$level.top.lef w]
+  puts -nonewline $out "[string range $text 0 [expr {$obs - 1}]]$kept"
+  close $out
   write_sdc -no_timestamp $::env(BUILD_DIR)/${level}.sdc
 }

@@ -61,6 +61,7 @@ module bre_slice #(
 
     logic                   turnaround_open;
     logic [4:0]             turnaround_cycles;
+    logic                   turnaround_armed = 1'b0;   // a reset has been seen
 
     // Scan chains are stitched after synthesis.
     assign scan_out = 8'd0;
@@ -191,8 +192,13 @@ module bre_slice #(
         end
     end
 
+    // The check waits for the first reset, because a random power-up state can
+    // hold rst_n high with an open count before the reset reaches the slice.
     always_ff @(posedge clk) begin
-        if (rst_n && turnaround_open) begin
+        if (!rst_n) begin
+            turnaround_armed <= 1'b1;
+        end
+        if (turnaround_armed && rst_n && turnaround_open) begin
             assert (turnaround_cycles <= 5'd18);
         end
     end

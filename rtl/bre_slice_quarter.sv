@@ -47,8 +47,15 @@ module bre_slice_quarter (
 
     // Beats to one slice come at least four cycles apart, so a held beat always
     // leaves before the next one arrives.
+    // The check waits for the first reset, as a random power-up state can
+    // show both before the reset arrives.
+    logic check_armed = 1'b0;
+
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (!rst_n) begin
+            check_armed <= 1'b1;
+        end
+        if (check_armed && rst_n) begin
             assert (!(capture && write_pending));
         end
     end
