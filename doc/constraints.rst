@@ -62,6 +62,16 @@ every clock propagated and counts port delays from the register nearest the
 mean clock arrival. The flow sources it again after clock tree synthesis for
 that reason.
 
+The flow's repair sessions load the slow and the fast corner together. In
+such a session OpenSTA gives the divided ``axil_clk`` the slow corner's
+latency up to its divider at the fast corner too, which showed hold misses
+of up to 243 ps between ``clk`` and ``axil_clk`` in a trial of the top's tree
+that a session with the fast corner alone does not have. Those sessions
+therefore add ``set_false_path -hold`` between the two clocks, in both
+directions, before hold repair. The exception is the flow's, for that one
+purpose, and is not in the SDC: sign-off and the flat timing check read the
+SDC as committed, one corner at a time.
+
 
 Top ports
 ---------

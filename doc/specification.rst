@@ -519,6 +519,17 @@ Both revisions are designed in now.
   and about 180 cells.
 
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``caa1a64``, which holds the last change that
+the first full pass called for: the slice's two assertions wait for the
+first reset, because gate-level runs from random starts fired them at time
+0 (run ``route_r1``). From that commit on, a change to ``rtl/`` needs a reason from a report, a
+review finding or a failing test, written in its commit message. The two
+revisions above come as ECOs on the frozen design.
+
+
 Sizes and floorplan
 -------------------
 

@@ -282,14 +282,14 @@ if {$level eq "bre_top"} {
 # registers spread 139 ps from their mean (the limit is 47). Each group of
 # sinks clocked early gets a local buffer beside it, and then one buffer
 # ahead of that a round, until it reaches the third quartile of all sinks'
-# arrivals. Partitions' clock pins at the top are left alone: their
-# registers sit behind their own trees.
+# arrivals. SRAMs count as sinks; partitions' clock pins at the top are
+# left alone, since their registers sit behind their own trees.
 proc clock_sink_groups {} {
   set groups [dict create]
   foreach pin [concat [get_pins -quiet -hierarchical */CLK] [get_pins -quiet -hierarchical */clk]] {
     set cell [get_cells -of_objects $pin]
     if {[string match ICG* [get_property $cell ref_name]] ||
-        [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+        [string match bre_* [get_property $cell ref_name]]} {
       continue
     }
     dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
@@ -297,12 +297,19 @@ proc clock_sink_groups {} {
   return $groups
 }
 
+# A pin without a clock arrival (none was seen in a trial, but an SRAM
+# buffer's insertion once left one empty) does not count.
 proc mean_arrival {pins} {
   set sum 0.0
+  set count 0
   foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
   }
-  return [expr {$sum / [llength $pins]}]
+  return [expr {$count ? $sum / $count : 1e9}]
 }
 
 proc balance_clock_leaves {local_cell step_cell max_rounds tolerance} {
@@ -320,13 +327,23 @@ proc balance_clock_leaves {local_cell step_cell max_rounds tolerance} {
 
   # An SRAM's clock pin (25 fF) always gets a buffer of its own beside it.
   # Left on a shared net of the tree, it made that net's wire 150 ps slow
-  # once global routing had taken it round the SRAMs (route_r2 trial).
+  # once global routing had taken it round the SRAMs (route_r2 trial). The
+  # SRAM gets no step buffers: clocked early, its inputs keep their hold
+  # margin (the SRAM needs 50 ps of hold). Pulled up to the registers, the
+  # slice's SRAM inputs missed hold by up to 54 ps once extracted.
   set chains {}
   dict for {net pins} $groups {
-    set rams [lsearch -all -inline -glob $pins */clk]
-    set flops [lsearch -all -inline -not -glob $pins */clk]
+    set rams {}
+    set flops {}
+    foreach pin $pins {
+      if {[string match */clk [get_full_name $pin]]} {
+        lappend rams $pin
+      } else {
+        lappend flops $pin
+      }
+    }
     foreach ram $rams {
-      lappend chains {*}[buffer_groups $net [list [lindex [located_loads $ram] 0]] $local_cell clk_local]
+      buffer_groups $net [list [located_loads $ram]] $local_cell clk_local
     }
     if {[llength $flops] && [mean_arrival $flops] < $target - $tolerance} {
       lappend chains {*}[buffer_groups $net [split_loads [located_loads $flops] 12 40] $local_cell clk_local]

@@ -42,8 +42,24 @@ report_tns -min
 report_check_types -max_slew -max_capacitance -violators
 
 # REPAIR
+# Electrical and setup repair take the extracted wires. For hold, repair on
+# extracted parasitics legalized after every buffer (one a minute on the
+# slice, with 783 endpoints to go), so the last hold misses get delay cells
+# by hand: each endpoint that misses the margin at the fast corner gets one
+# cell a round in front of it, the smallest that covers the miss, where its
+# setup slack at the slow corner leaves room for about twice that delay.
 # Cells that the repair leaves as they are stay where they are: only new and
 # resized cells move in legalization.
+# The database's wires and route guides go first: the timer keeps the
+# extracted parasitics, and with guides left the first inserted buffer
+# crashed the session in the global router's bookkeeping. The router runs
+# again in full below.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+grt::clear_route_guides
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -51,8 +67,69 @@ foreach inst [$block getInsts] {
 remove_fillers
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 8 -max_buffer_percent 40
-repair_timing -setup -setup_margin 5 -repair_tns 100
+
+source flow/groups.tcl
+set hold_margin 8
+# cell, delay at the fast corner into a small load (ps)
+set hold_cells {
+  {HB1xp67_ASAP7_75t_R 17}
+  {HB2xp67_ASAP7_75t_R 25}
+  {HB3xp67_ASAP7_75t_R 33}
+  {HB4xp67_ASAP7_75t_R 41}
+}
+# Path ends are read out before any other query, since the timer frees
+# them on the next one (a query inside the loop crashed the session).
+proc hold_misses {margin} {
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]] {
+    lappend misses [list [$path_end pin] [expr {[$path_end slack] * 1e12}]]
+  }
+  return $misses
+}
+set inserted 0
+set skipped {}
+for {set round 0} {$round < 4} {incr round} {
+  set misses [hold_misses $hold_margin]
+  utl::report "eco: round $round, [llength $misses] endpoints under $hold_margin ps of hold"
+  if {![llength $misses]} {
+    break
+  }
+  set added 0
+  foreach miss $misses {
+    lassign $miss pin slack
+    set name [get_full_name $pin]
+    if {[get_property $pin is_port]} {
+      dict set skipped $name "a port"
+      continue
+    }
+    set need [expr {$hold_margin - $slack}]
+    set choice [lindex $hold_cells end]
+    foreach entry $hold_cells {
+      if {[lindex $entry 1] >= $need} {
+        set choice $entry
+        break
+      }
+    }
+    lassign $choice cell delay
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $setup] || $setup < 2 * $delay + 10} {
+      dict set skipped $name "setup slack $setup ps"
+      continue
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pin -location [pin_xy $pin] \
+      -buffer_name hold_eco -net_name hold_eco_net
+    incr added
+  }
+  incr inserted $added
+  if {!$added} {
+    break
+  }
+}
+utl::report "eco: $inserted hold cells, [dict size $skipped] endpoints left"
+dict for {name reason} $skipped {
+  utl::report "eco: left $name ($reason)"
+}
 
 set changed 0
 foreach inst [$block getInsts] {
@@ -74,16 +151,13 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
+utl::report "eco: after repair, extracted wires and new cells unwired"
+report_worst_slack -max
+report_worst_slack -min
 
 # ROUTING AGAIN
 # An incremental global route on a routed partition had not ended after 30
-# minutes in a trial, so every signal wire is removed and the router runs
-# in full on the repaired placement.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+# minutes in a trial, so the router runs in full on the repaired placement.
 filler_placement {DECAP*_ASAP7_75t_R FILLER*_ASAP7_75t_R DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_SL FILLER*_ASAP7_75t_SL}
 check_placement -verbose
 global_connect

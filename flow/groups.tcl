@@ -27,10 +27,16 @@ proc split_loads {items max_count max_span} {
                  [split_loads [lrange $sorted $half end] $max_count $max_span]]
 }
 
-# A pin's location in um (the timer gives metres).
+# A pin's location in um, from the database: the timer gives none for an
+# SRAM's pins.
 proc pin_xy {pin} {
-  lassign [sta::pin_location $pin] x y
-  return [list [expr {$x * 1e6}] [expr {$y * 1e6}]]
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
 # The load pins of an STA net with their locations in um.

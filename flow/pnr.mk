@@ -102,7 +102,7 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb FORCE
 # The ECO stage repairs on the extracted wires of the routed database and
 # routes it again.
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb FORCE
-	$(call run_stage,eco,$@,$< flow/corners.tcl $(SDC_INPUTS))
+	$(call run_stage,eco,$@,$< flow/corners.tcl flow/groups.tcl $(SDC_INPUTS))
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.odb FORCE
 	$(call run_stage,finish,$@,$< flow/corners.tcl $(SDC_INPUTS))

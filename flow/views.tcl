@@ -28,16 +28,18 @@ if {$corner eq "slow"} {
   # layer below it, which over the partitions left the top half of M6, its
   # only horizontal layer there (trial on route_r1's tree: 13,037 overflows
   # after three rounds, none once the M5 obstruction was the top's).
-  set in [open $::env(BUILD_DIR)/$level.lef]
-  set text [read $in]
-  close $in
-  set obs [string first "  OBS" $text]
-  set kept [regsub {    LAYER M5 ;\n(     RECT[^\n]*\n)+} [string range $text $obs end] ""]
-  if {$kept eq [string range $text $obs end]} {
-    error "views: no M5 obstruction in $level.lef"
+  if {$level ne "bre_top"} {
+    set in [open $::env(BUILD_DIR)/$level.lef]
+    set text [read $in]
+    close $in
+    set obs [string first "  OBS" $text]
+    set kept [regsub {    LAYER M5 ;\n(     RECT[^\n]*\n)+} [string range $text $obs end] ""]
+    if {$kept eq [string range $text $obs end]} {
+      error "views: no M5 obstruction in $level.lef"
+    }
+    set out [open $::env(BUILD_DIR)/$level.top.lef w]
+    puts -nonewline $out "[string range $text 0 [expr {$obs - 1}]]$kept"
+    close $out
   }
-  set out [open $::env(BUILD_DIR)/$level.top.lef w]
-  puts -nonewline $out "[string range $text 0 [expr {$obs - 1}]]$kept"
-  close $out
   write_sdc -no_timestamp $::env(BUILD_DIR)/${level}.sdc
 }
