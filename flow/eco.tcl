@@ -32,8 +32,17 @@ unset_dont_use {HB*xp67_ASAP7_75t_*}
 # The estimates of placement and global routing left the routed slice of run
 # route_r2 at -11 ps of setup, -3 ps of hold and 15 pins over the slew limit
 # at sign-off, so the last repair reads the extracted wires.
+# The extracted parasitics are written out and read back for each corner:
+# left as extracted they annotated one corner only, and the slow corner's
+# setup then read +95 ps in the flow where sign-off read -8.9 ps (route_r2).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef $::env(BUILD_DIR)/eco_extracted.spef
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+file delete $spef
 utl::report "eco: before repair, extracted"
 report_worst_slack -max
 report_worst_slack -min
@@ -65,11 +74,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 remove_fillers
+# The margins cover the second routing below, which moved the slice's
+# worst setup and hold by 19 and 11 ps (route_r2: +7.3 and +1.4 ps on the
+# extracted wires after repair, -11.3 and -9.8 ps once routed again).
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 20 -repair_tns 100
 
 source flow/groups.tcl
-set hold_margin 8
+set hold_margin 15
 # cell, delay at the fast corner into a small load (ps)
 set hold_cells {
   {HB1xp67_ASAP7_75t_R 17}

@@ -25,6 +25,10 @@ read_checked_sdc $::env(SDC_FUNC)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/final.spef
+# Read back for each corner, since the extraction annotates one corner only.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(BUILD_DIR)/final.spef
+}
 
 set report $::env(BUILD_DIR)/final_timing.rpt
 proc final_reports {level} {

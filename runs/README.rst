@@ -162,6 +162,36 @@ at FF). Overflow is the total of global routing with a layer adjustment of
      - not run
      - see record
      - `place_r2.rst`
+   * - ``route_r2``
+     - ``bre_slice``
+     - routed, ECO, GDS, views
+     - +8.5
+     - 0
+     - -19.2 (TT)
+     - 0
+     - 0
+     - 8,594
+     - `route_r2.rst`
+   * - ``route_r2``
+     - ``bre_search``
+     - routed, ECO, GDS, views
+     - -5.7
+     - -0.006
+     - -4.5 (FF)
+     - 0
+     - 0
+     - 9,258
+     - `route_r2.rst`
+   * - ``route_r2`` (trial)
+     - ``bre_top`` (earlier partition views)
+     - detailed route, no ECO
+     - -96.6 (global routes)
+     - not read
+     - +10.1 (global routes)
+     - 0
+     - 0 router violations
+     - see record
+     - `route_r2.rst`
 
 Partition areas include their four SRAMs (5,618 um2), and the top's includes
 its five partitions as blocks (91,408 um2).

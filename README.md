@@ -16,56 +16,64 @@ east region, and the five partitions as blocks (picture by
 
 ## Status
 
-Figures are from commit `a9f2b67` (flow) and the runs `route_r1` and
-`place_r2` in `runs/`. The partitions' figures are the sign-off command's on
-the routed layouts. No level is signed off: both partitions end SIGNOFF OPEN
-with every miss on `signoff/pending`, and the top has not been routed.
-Figures that touch the SRAM rest on its typical-only view and are estimates.
+Figures are from the commit that adds run `route_r2` (its flow, before the
+ECO fix that follows it; see `runs/route_r2.rst`), and from runs `route_r1`,
+`route_r2` and `place_r2` in `runs/`. The partitions' figures are
+the sign-off command's on the routed layouts. No level is signed off: the
+partitions end SIGNOFF OPEN with their misses on `signoff/pending`, and the
+top has been routed only in a trial on the previous partition views. Figures
+that touch the SRAM rest on its typical-only view and are estimates.
+
+RTL is frozen at commit `caa1a64` (see the specification, RTL freeze).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock 943 ps at SS | setup slack >= 0 | slice +8.7 ps, search +28.4 ps; top -46.6 ps after the tree, not routed | `route_r1` |
-| hold at FF | slack >= 0 | slice -3.1 ps (11 endpoints), search -22.6 ps (44) | `route_r1` |
+| core clock 943 ps at SS | setup slack >= 0 | slice +8.5 ps, search -5.7 ps (1 endpoint); top -96.6 ps on global routes in a trial | `route_r2` |
+| hold, every corner | slack >= 0 | slice -19.2 ps (1 scan-in pin), search -4.5 ps (2 endpoints at one input) | `route_r2` |
 | snapshot period | at most 530 cycles | 529 cycles | bench `test=workload` |
 | coarse-to-zoom turnaround | at most 18 cycles | 15 (13 to 15 over the repeater settings) | `make turnaround` |
-| partition die | | slice 134.784 x 133.920 um, search 150.336 x 133.920 um | `route_r1` |
-| utilization | slice 48%, search 44% at floorplan | 50.3%, 48.3% after routing | `route_r1` |
+| partition die | | slice 134.784 x 133.920 um (18,050 um2), search 150.336 x 133.920 um (20,133 um2) | `route_r2` |
+| utilization | slice 48%, search 44% at floorplan | 50.8%, 49.1% after routing | `route_r2` |
 | channels between partitions | at most 10 um | 9.936 um | `place_r2` |
-| strip outline | 6:1 | about 760 x 138 um from the routed partitions (5.5:1) | `place_r2` |
-| routing | no violations | 0 router and 0 DRC violations in both partitions; top global route overflows | `route_r1`, `place_r2` |
-| SLVT share | at most 28% per level | slice 1.0%, search 0.5%; top not measured | `make targets` |
-| static IR drop | 1% in a partition, 2% at the top | slice 0.55%, search 0.54%; top not run | `route_r1` |
-| clock spread at port registers | 5% of the period (47 ps) | slice 139 ps, search 121 ps | `route_r1` |
-| power (workload, TT) | | slice 22.5 mW, search 15.3 mW | `route_r1` |
+| strip outline | 6:1 | 759.024 x 138.240 um (104,927 um2, 5.5:1) in the top's floorplan | `route_r2` trial |
+| routing | no violations | 0 router and 0 DRC violations in both partitions; top: no global overflow and 0 router violations in a trial | `route_r2` |
+| SLVT share | at most 28% per level | slice 1.0%, search 0.5% (run `route_r1`); top not measured | `make targets` |
+| static IR drop | 1% in a partition, 2% at the top | slice 1.36% (VSS, open), search 0.66%; top not run | `route_r2` |
+| clock spread at port registers | 5% of the period (47 ps) | slice 29.5 ps, search 43.7 ps | `route_r2` |
+| clock pin slew at TT | at most 60 ps | slice 56.9 ps, search 28.9 ps | `route_r2` |
+| power (workload, TT) | | slice 23.3 mW, search 16.6 mW | `route_r2` |
 | coverage | 90% of lines and branches | 100% and 100% at every level | CI |
-| scan chains | 8 per level, each shifting end to end | slice 8 x 269, search 7 x 544 + 539, all pass; top not built | `make scan_shift` |
+| scan chains | 8 per level, each shifting end to end | slice 8 x 269, search 7 x 544 + 539, all pass (run `route_r1`); top not built | `make scan_shift` |
 
 Closed:
 
 - Specification, interface, review table (R1 to R12), bit-exact reference
-  model and its test cases.
-- Full-size RTL of all three levels, with a unit test of each level; the top
-  has a beat bank beside each slice and regional copies of the core reset.
+  model and its test cases; RTL freeze.
+- Full-size RTL of all three levels, with a unit test of each level.
 - Top-level testbench, a port-level slice bench and a test-mode bench:
   `signoff run --only lock,design,bench,mutants,coverage` passes at every
   level, in CI.
 - Flow stages from synthesis to GDS and timing views of each corner, one
-  script each with content-keyed checkpoints: both partitions routed clean.
-- Sign-off of both partitions run in full: 25 and 24 checks pass, the rest
-  is open on the pending list.
+  script each with content-keyed checkpoints, with an ECO stage on the
+  extracted wires: both partitions routed clean.
+- The top's global routing: the router halved M6 over the partitions because
+  their abstracts obstruct M5; with the top's own M5 obstruction it has no
+  overflow (`runs/route_r2.rst`).
+- Clock trees balanced after the tree builder: the partitions' port
+  registers and clock pin slew pass sign-off's clock check (port registers within 29.5 and 43.7 ps of their mean, clock pin slew 56.9 and 28.9 ps at TT, run `route_r2`).
 - Own checks, each seen to fail once: four-state simulation (in CI), scan
   shift simulation, flat timing, targets, turnaround, flag path and the
   floorplan check.
 
 Open:
 
-- The top: global routing still overflows (`runs/place_r2.rst`); no detailed
-  route, GDS, IR run or sign-off run yet, so flat timing, the scan shift of
-  the full chains and the IR sum are not measured.
-- Partition misses on `signoff/pending`: hold at FF, clock spread at the port
-  registers and clock pin slew, the search's flag column slew, and the
-  search's gate-level runs, which fail on the slice RTL's assertion at time 0.
-- No ECO stage yet for the last hold misses; RTL freeze not declared.
+- The top: routed in a trial on the previous partition views (run
+  `route_r2`), not yet built through its ECO, GDS and views, so no top
+  sign-off, IR sum, flat timing or full-chain scan shift yet.
+- Partition misses on `signoff/pending`.
+- The ECO stage as committed finds hold misses in ps and on the fast corner;
+  the partitions of `route_r2` were built before that fix and their ECO added
+  at most one hold cell.
 - Both ECOs (peak rule and rounding).
 
 ## Layout of the repository
