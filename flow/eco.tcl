@@ -90,11 +90,14 @@ set hold_cells {
   {HB4xp67_ASAP7_75t_R 41}
 }
 # Path ends are read out before any other query, since the timer frees
-# them on the next one (a query inside the loop crashed the session).
+# them on the next one (a query inside the loop crashed the session). They
+# come from the fast corner, and -slack_max is in ps: given in seconds, it
+# found one endpoint under 15 ps on the slice where a trial then found 105.
 proc hold_misses {margin} {
   set misses {}
-  foreach path_end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100000 \
-                      -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]] {
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -sort_by_slack \
+                      -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $margin] {
     lappend misses [list [$path_end pin] [expr {[$path_end slack] * 1e12}]]
   }
   return $misses
