@@ -16,7 +16,7 @@ east region, and the five partitions as blocks (picture by
 
 ## Status
 
-Figures are from the commit that adds run `route_r2` (its flow, before the
+Figures are from commit `5b1c757`, which adds run `route_r2` (its flow, before the
 ECO fix that follows it; see `runs/route_r2.rst`), and from runs `route_r1`,
 `route_r2` and `place_r2` in `runs/`. The partitions' figures are
 the sign-off command's on the routed layouts. No level is signed off: the
