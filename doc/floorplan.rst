@@ -110,8 +110,10 @@ bank in the east region. With two shared banks (run ``place_r1``) the bus
 crossed ``u_slice0`` three times and global routing overflowed.
 
 The top die adds a margin of 2.16 um above and below the partitions, because
-rails that end on the die edge lose their vias, so the strip is 812.592 x
-138.240 um, or 5.9:1. Channel and region widths are multiples of 0.432 um,
+rails that end on the die edge lose their vias. With the trial outlines
+above the strip was 812.592 x 138.240 um (5.9:1); with the routed partitions
+of run ``route_r2`` (slice 134.784 um, search 150.336 um wide) the top's
+floorplan is 759.024 x 138.240 um, or 5.5:1. Channel and region widths are multiples of 0.432 um,
 the common multiple of the site and the M1 to M5 pitches, so a channel is
 9.936 um rather than 10.
 
