@@ -74,9 +74,14 @@ set reset_pins [find_ports {rst_n axil_rst_n}]
 # drives the pins on the clock (route_r3 ended 101 ps short from rst_n in
 # shift), so the flow's repair sessions set ::repair_reset_hold and time
 # them for hold as the shift constraints do.
+# Counted from the reference register, though, the bound below would take
+# that register's clock latency (860 ps) as part of the path and read the
+# pin's path to snap_ready 550 ps short, so the repair sessions drop the
+# setup side, which sign-off keeps.
 if {[info exists ::repair_reset_hold] && $::repair_reset_hold} {
     set_input_delay {*}$outside -max 0 $reset_pins
     set_input_delay {*}$outside -min 0 $reset_pins
+    set_false_path -setup -from $reset_pins
 } else {
     set_input_delay -clock clk 0 $reset_pins
     set_false_path -hold -from $reset_pins

@@ -158,36 +158,95 @@ if {$level eq "bre_top"} {
   }
   set pad_master [$db findMaster BUFx4_ASAP7_75t_L]
   set_propagated_clock [all_clocks]
+
+  # A tap's arrival at one corner, from the timer's paths at the pin.
+  proc corner_arrival {pin corner} {
+    get_property $pin arrival_max_rise
+    set vertex [lindex [$pin vertices] 0]
+    set found ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) } [$path tag] -> name] && $name eq $corner} {
+        set found [expr {[$path arrival] * 1e12}]
+      }
+    }
+    $paths finish
+    if {$found eq ""} {
+      error "cts: no $corner arrival at [get_full_name $pin]"
+    }
+    return $found
+  }
+
+  # A far tap's delay is mostly wire over the partitions, which keeps its
+  # delay at the fast corner while buffers speed up. Pads of buffers alone,
+  # balanced at the slow corner, left the west region's registers 148 ps
+  # after the reference register at the fast corner (route_r5). So each tap
+  # is balanced at both corners against the latest tap, with two kinds of
+  # pad: a buffer beside the last one, or a buffer at the other end of the
+  # channel, which brings about 110 um of wire. Each round takes the kind
+  # that leaves the smaller of the two corners' gaps.
+  set added_delay {cell {26 15} wire {60 45}}
   for {set round 0} {$round < 24} {incr round} {
     estimate_parasitics -placement
     for {set index 0} {$index < $span_count} {incr index} {
-      set arrival($index) [get_property [get_pins $tap_driver($index)/Y] arrival_max_rise]
+      set pin [get_pins $tap_driver($index)/Y]
+      set arrival($index) [list [corner_arrival $pin slow] [corner_arrival $pin fast]]
     }
-    # The target is the latest tap as first measured, so that a pad that
-    # overshoots does not move it.
     if {$round == 0} {
-      set latest [tcl::mathfunc::max {*}[lmap index [array names arrival] {set arrival($index)}]]
+      set latest_index 0
+      for {set index 0} {$index < $span_count} {incr index} {
+        if {[lindex $arrival($index) 0] > [lindex $arrival($latest_index) 0]} {
+          set latest_index $index
+        }
+      }
+      set latest $arrival($latest_index)
     }
     set added 0
     for {set index 0} {$index < $span_count} {incr index} {
-      # A pad adds about 26 ps at the slow corner, so a tap within half of
-      # that of the latest one stays as it is.
-      if {$arrival($index) < $latest - 13} {
-        set x [expr {([lindex $spans $index 0] + [lindex $spans $index 1]) / 2}]
-        set name clk_pad_${index}_$pads($index)
-        set tap($index) [add_buffer $block $pad_master $name $x \
-          [expr {$mid_y - 8640 - 2160 * $pads($index)}] $tap($index)]
-        set tap_driver($index) $name
-        incr pads($index)
-        incr added
+      set gap_slow [expr {[lindex $latest 0] - [lindex $arrival($index) 0]}]
+      set gap_fast [expr {[lindex $latest 1] - [lindex $arrival($index) 1]}]
+      if {[info exists last_pad($index)]} {
+        lassign $last_pad($index) kind before
+        dict set added_delay $kind [list [expr {[lindex $arrival($index) 0] - [lindex $before 0]}] \
+                                         [expr {[lindex $arrival($index) 1] - [lindex $before 1]}]]
+        unset last_pad($index)
       }
+      set best none
+      set best_error [expr {max(abs($gap_slow), abs($gap_fast))}]
+      foreach kind {cell wire} {
+        lassign [dict get $added_delay $kind] add_slow add_fast
+        set error [expr {max(abs($gap_slow - $add_slow), abs($gap_fast - $add_fast))}]
+        if {$error < $best_error - 3} {
+          set best $kind
+          set best_error $error
+        }
+      }
+      if {$best eq "none"} {
+        continue
+      }
+      set x [expr {([lindex $spans $index 0] + [lindex $spans $index 1]) / 2}]
+      if {![info exists pad_y($index)]} {
+        set pad_y($index) [expr {$mid_y - 8640}]
+      }
+      if {$best eq "wire"} {
+        set pad_y($index) [expr {$pad_y($index) < $mid_y ? [$core yMax] - 8640 : [$core yMin] + 6480}]
+      } else {
+        set pad_y($index) [expr {$pad_y($index) + ($pad_y($index) > $mid_y ? -2160 : 2160)}]
+      }
+      set name clk_pad_${index}_$pads($index)
+      set tap($index) [add_buffer $block $pad_master $name $x $pad_y($index) $tap($index)]
+      set tap_driver($index) $name
+      set last_pad($index) [list $best $arrival($index)]
+      incr pads($index)
+      incr added
     }
     if {!$added} {
       break
     }
   }
   for {set index 0} {$index < $span_count} {incr index} {
-    puts "cts: tap $index, $hop($index) trunk hops and $pads($index) pads, [format %.1f $arrival($index)] ps"
+    puts [format "cts: tap %d, %d trunk hops and %d pads, %.1f ps slow, %.1f ps fast" $index $hop($index) $pads($index) {*}$arrival($index)]
   }
 
   set branch_nets {}
@@ -308,7 +367,200 @@ proc mean_arrival {pins} {
   return [expr {$count ? $sum / $count : 1e9}]
 }
 
-proc balance_clock_leaves {local_cell step_cell max_rounds tolerance} {
+# Registers on port paths must sit near the mean clock arrival of all
+# registers (the sign-off limit is 5% of the period). Lifted to the third
+# quartile with the rest, the search's port registers came 45 ps over the
+# mean, and those behind the result clock gate, fed from a leaf of the tree,
+# 72 ps over (route_r4). They form groups of their own and are lifted to the
+# mean only, and a clock gate whose port registers come late takes its clock
+# one level further up the tree.
+proc port_register_pins {} {
+  set pins {}
+  foreach path_end [find_timing_paths -from [all_inputs -no_clocks] \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend pins [$path_end pin]
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 100000 \
+                      -endpoint_path_count 50 -unique_paths_to_endpoint] {
+    lappend pins [lindex [[$path_end path] pins] 0]
+  }
+  set found {}
+  foreach pin $pins {
+    set cell [get_cells -of_objects $pin]
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $clock_pin] && ![string match ICG* [get_property $cell ref_name]]} {
+      dict set found [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  return $found
+}
+
+proc register_mean {groups} {
+  set pins {}
+  dict for {net group} $groups {
+    foreach pin $group {
+      if {![string match */clk [get_full_name $pin]]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return [mean_arrival $pins]
+}
+
+# The clock gate above a register, if the path up to it has only buffers.
+proc clock_gate_above {iterm} {
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set iterm [$inst findITerm A]
+  }
+  return ""
+}
+
+proc retap_late_gates {port_pins tolerance} {
+  set mean [register_mean [clock_sink_groups]]
+  set late {}
+  dict for {name pin} $port_pins {
+    if {[get_property $pin arrival_max_rise] > $mean + $tolerance} {
+      set gate [clock_gate_above [sta::sta_to_db_pin $pin]]
+      if {$gate ne ""} {
+        dict set late [$gate getName] $gate
+      }
+    }
+  }
+  set moves {}
+  dict for {name gate} $late {
+    set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend moves [list $name [[[$driver getInst] findITerm A] getNet]]
+    }
+  }
+  # The netlist changes only under placement estimates: an edit made while
+  # the estimates came from global routes stopped the session (EST-0104).
+  grt::clear_route_guides
+  estimate_parasitics -placement
+  foreach move $moves {
+    lassign $move name upper
+    set pin [get_pins [string map {\\ {}} $name]/CLK]
+    disconnect_pin [get_nets -of_objects $pin] $pin
+    connect_pin [get_nets [$upper getName]] $pin
+  }
+  estimate_parasitics -placement
+  utl::report "cts: [dict size $late] clock gates with port registers over [format %.1f [expr {$mean + $tolerance}]] ps, [llength $moves] moved one level up"
+  return [llength $moves]
+}
+
+# Placement estimates put the search's east leaves 60 ps early against the
+# routed tree (route_r4: 97 ps under the extracted arrivals in the east, 38
+# in the middle), while global routes put every region within 25 ps of the
+# same offset. Port registers are therefore balanced on global routes.
+proc routed_clock_estimate {} {
+  set_global_routing_layer_adjustment M2-$::env(MAX_LAYER) 0.3
+  global_route -congestion_iterations 50 -allow_congestion
+  estimate_parasitics -global_routing
+}
+
+proc balance_port_registers {local_cell step_cell max_rounds tolerance port_pins} {
+  for {set round 0} {$round < 2} {incr round} {
+    routed_clock_estimate
+    if {![retap_late_gates $port_pins $tolerance]} {
+      break
+    }
+  }
+  set chains {}
+  for {set round 0} {$round < $max_rounds} {incr round} {
+    routed_clock_estimate
+    set mean [register_mean [clock_sink_groups]]
+    set times [lmap pin [dict values $port_pins] {get_property $pin arrival_max_rise}]
+    set grouped {}
+    set steps {}
+    foreach chain $chains {
+      lassign $chain head pins
+      foreach pin $pins {
+        dict set grouped [get_full_name $pin] 1
+      }
+      lappend steps [expr {[mean_arrival $pins] < $mean - $tolerance}]
+    }
+    set new_groups {}
+    dict for {net pins} [clock_sink_groups] {
+      set ports {}
+      foreach pin $pins {
+        set name [get_full_name $pin]
+        if {[dict exists $port_pins $name] && ![dict exists $grouped $name]} {
+          lappend ports $pin
+        }
+      }
+      if {[llength $ports] && [mean_arrival $ports] < $mean - $tolerance} {
+        lappend new_groups [list $net [located_loads $ports]]
+      }
+    }
+
+    grt::clear_route_guides
+    estimate_parasitics -placement
+    set added 0
+    set next {}
+    foreach chain $chains step $steps {
+      lassign $chain head pins
+      if {$step} {
+        set head_pin [get_pins $head/A]
+        insert_buffer -net [get_full_name [get_nets -of_objects $head_pin]] -load_pins $head_pin \
+          -buffer_cell $step_cell -location [pin_xy $head_pin] -buffer_name clk_step -net_name clk_step_net
+        set head [inserted_buffer $head_pin]
+        incr added
+      }
+      lappend next [list $head $pins]
+    }
+    set chains $next
+    foreach group $new_groups {
+      lassign $group net loads
+      lappend chains {*}[buffer_groups $net [split_loads $loads 12 40] $local_cell clk_port]
+      incr added
+    }
+    utl::report [format "cts: port round %d, registers' mean %.1f ps, port registers %.1f to %.1f ps, %d buffers added" \
+      $round $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $added]
+    if {!$added} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+}
+
+proc lift_chains {chains step_cell max_rounds target tolerance} {
+  for {set round 0} {$round < $max_rounds} {incr round} {
+    estimate_parasitics -placement
+    set next {}
+    set added 0
+    foreach chain $chains {
+      lassign $chain head pins
+      if {[mean_arrival $pins] < $target - $tolerance} {
+        set head_pin [get_pins $head/A]
+        insert_buffer -net [get_full_name [get_nets -of_objects $head_pin]] -load_pins $head_pin \
+          -buffer_cell $step_cell -location [pin_xy $head_pin] -buffer_name clk_step -net_name clk_step_net
+        set head [inserted_buffer $head_pin]
+        incr added
+      }
+      lappend next [list $head $pins]
+    }
+    set chains $next
+    utl::report "cts: round $round, $added step buffers"
+    if {!$added} {
+      break
+    }
+  }
+}
+
+proc balance_clock_leaves {local_cell step_cell max_rounds tolerance {port_pins {}}} {
   estimate_parasitics -placement
   set groups [clock_sink_groups]
   set arrivals {}
@@ -331,9 +583,12 @@ proc balance_clock_leaves {local_cell step_cell max_rounds tolerance} {
   dict for {net pins} $groups {
     set rams {}
     set flops {}
+    set ports {}
     foreach pin $pins {
       if {[string match */clk [get_full_name $pin]]} {
         lappend rams $pin
+      } elseif {[dict exists $port_pins [get_full_name $pin]]} {
+        lappend ports $pin
       } else {
         lappend flops $pin
       }
@@ -346,28 +601,8 @@ proc balance_clock_leaves {local_cell step_cell max_rounds tolerance} {
     }
   }
   utl::report "cts: [llength $chains] local clock buffers"
+  lift_chains $chains $step_cell $max_rounds $target $tolerance
 
-  for {set round 0} {$round < $max_rounds} {incr round} {
-    estimate_parasitics -placement
-    set next {}
-    set added 0
-    foreach chain $chains {
-      lassign $chain head pins
-      if {[mean_arrival $pins] < $target - $tolerance} {
-        set head_pin [get_pins $head/A]
-        insert_buffer -net [get_full_name [get_nets -of_objects $head_pin]] -load_pins $head_pin \
-          -buffer_cell $step_cell -location [pin_xy $head_pin] -buffer_name clk_step -net_name clk_step_net
-        set head [inserted_buffer $head_pin]
-        incr added
-      }
-      lappend next [list $head $pins]
-    }
-    set chains $next
-    utl::report "cts: round $round, $added step buffers"
-    if {!$added} {
-      break
-    }
-  }
   estimate_parasitics -placement
   set arrivals {}
   dict for {net pins} [clock_sink_groups] {
@@ -382,7 +617,14 @@ proc balance_clock_leaves {local_cell step_cell max_rounds tolerance} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
-balance_clock_leaves BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L 12 10
+set port_pins {}
+if {$level ne "bre_top"} {
+  set port_pins [port_register_pins]
+}
+balance_clock_leaves BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L 12 10 $port_pins
+if {[dict size $port_pins]} {
+  balance_port_registers BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L 6 10 $port_pins
+}
 
 # PARTITION CLOCK PINS
 # A partition's registers are clocked at its pin plus its view's insertion
