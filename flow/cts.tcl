@@ -490,7 +490,10 @@ proc balance_port_registers {local_cell step_cell max_rounds tolerance port_pins
       foreach pin $pins {
         dict set grouped [get_full_name $pin] 1
       }
-      lappend steps [expr {[mean_arrival $pins] < $mean - $tolerance}]
+      # A step buffer adds about 20 ps at the slow corner, so a chain far
+      # below the mean takes several at once.
+      set gap [expr {$mean - $tolerance - [mean_arrival $pins]}]
+      lappend steps [expr {$gap > 0 ? max(1, int($gap / 20)) : 0}]
     }
     set new_groups {}
     dict for {net pins} [clock_sink_groups] {
@@ -512,7 +515,7 @@ proc balance_port_registers {local_cell step_cell max_rounds tolerance port_pins
     set next {}
     foreach chain $chains step $steps {
       lassign $chain head pins
-      if {$step} {
+      for {set count 0} {$count < $step} {incr count} {
         set head_pin [get_pins $head/A]
         insert_buffer -net [get_full_name [get_nets -of_objects $head_pin]] -load_pins $head_pin \
           -buffer_cell $step_cell -location [pin_xy $head_pin] -buffer_name clk_step -net_name clk_step_net
@@ -623,7 +626,7 @@ if {$level ne "bre_top"} {
 }
 balance_clock_leaves BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L 12 10 $port_pins
 if {[dict size $port_pins]} {
-  balance_port_registers BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L 6 10 $port_pins
+  balance_port_registers BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L 8 10 $port_pins
 }
 
 # PARTITION CLOCK PINS
