@@ -309,11 +309,35 @@ until it reaches the third quartile of all sinks' arrivals. In
 run ``route_r2`` the slice's sinks spread 41 ps after the tree (341 to 382 ps)
 instead of 209.
 
+In the search, registers on port paths are kept out of that lift, since
+the specification holds them within 47 ps of the mean of all registers, and
+its output registers at the east edge, 157 um from the clock pin, came 72 ps
+after the mean with the rest of the lift (``route_r4``). They are balanced
+after it on global routes. Placement
+estimates put the search's east leaves about 60 ps early against the routed
+and extracted tree (the long nets between the third level of the tree and
+its leaves carry half their capacitance as coupling), while estimates from
+global routes read every region within about 25 ps of one offset. Each group
+of port registers below the mean then gets a local buffer and step buffers,
+and a clock gate whose port registers come late takes its clock one level
+further up the tree (the result registers sat behind a gate on a leaf). The
+slice keeps its port registers in the common lift: they came within 31 ps
+of the mean that way in ``route_r4``, and 62 ps after it when balanced
+apart in a trial of ``route_r5``, where the global routes of its crowded
+core moved the readings by up to 20 ps from round to round.
+
 The top builds its own trunk. A root buffer stands in the channel west of the
 search, the middle of the strip, and the trunk runs west and east from it
 with one buffer per region or channel. A hop over a partition is mostly
-wire, so each tap gets pad buffers until it is clocked within about 13 ps of
-the latest tap at the slow corner. Each partition's clock pin hangs on the
+wire, which keeps its delay at the fast corner while buffers speed up, so
+taps padded with buffers alone to the latest tap at the slow corner came
+apart at the fast one (the west region's registers 148 ps after the
+reference register in ``route_r5``'s first tree, and 1,240 hold misses at
+the snapshot and result ports). Each tap is therefore balanced at both
+corners with two kinds of pad: a buffer beside the last one, or a buffer at
+the other end of its channel, which brings about 110 um of wire. The taps
+then sit within 21 ps of each other at the slow corner and 28 ps at the
+fast one. Each partition's clock pin hangs on the
 tap beside it, and each region's sinks hang behind two delay buffers on
 theirs; the tree builder builds the branches below, and the top's sinks are
 then balanced like a partition's.

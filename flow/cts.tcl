@@ -620,8 +620,13 @@ proc balance_clock_leaves {local_cell step_cell max_rounds tolerance {port_pins 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
+# Only the search balances its port registers apart. Its output registers
+# stand at the east edge, 157 um from the clock pin, and came 72 ps after the
+# mean with the rest of the lift (route_r4), 12 ps once balanced apart
+# (route_r5). The slice's came within 31 ps with the rest of the lift
+# (route_r4) and 62 ps after the mean once balanced apart (route_r5 trial).
 set port_pins {}
-if {$level ne "bre_top"} {
+if {$level eq "bre_search"} {
   set port_pins [port_register_pins]
 }
 balance_clock_leaves BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L 12 10 $port_pins
