@@ -109,3 +109,5 @@ flat_timing:
 
 targets:
 	python3 scripts/targets.py
+
+-include eco/revb.mk

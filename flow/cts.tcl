@@ -471,6 +471,14 @@ proc routed_clock_estimate {} {
   estimate_parasitics -global_routing
 }
 
+# One step buffer ahead of a chain's head; returns the new head.
+proc add_step_buffer {head step_cell} {
+  set head_pin [get_pins $head/A]
+  insert_buffer -net [get_full_name [get_nets -of_objects $head_pin]] -load_pins $head_pin \
+    -buffer_cell $step_cell -location [pin_xy $head_pin] -buffer_name clk_step -net_name clk_step_net
+  return [inserted_buffer $head_pin]
+}
+
 proc balance_port_registers {local_cell step_cell max_rounds tolerance port_pins} {
   for {set round 0} {$round < 2} {incr round} {
     routed_clock_estimate
@@ -516,10 +524,7 @@ proc balance_port_registers {local_cell step_cell max_rounds tolerance port_pins
     foreach chain $chains step $steps {
       lassign $chain head pins
       for {set count 0} {$count < $step} {incr count} {
-        set head_pin [get_pins $head/A]
-        insert_buffer -net [get_full_name [get_nets -of_objects $head_pin]] -load_pins $head_pin \
-          -buffer_cell $step_cell -location [pin_xy $head_pin] -buffer_name clk_step -net_name clk_step_net
-        set head [inserted_buffer $head_pin]
+        set head [add_step_buffer $head $step_cell]
         incr added
       }
       lappend next [list $head $pins]
@@ -547,10 +552,7 @@ proc lift_chains {chains step_cell max_rounds target tolerance} {
     foreach chain $chains {
       lassign $chain head pins
       if {[mean_arrival $pins] < $target - $tolerance} {
-        set head_pin [get_pins $head/A]
-        insert_buffer -net [get_full_name [get_nets -of_objects $head_pin]] -load_pins $head_pin \
-          -buffer_cell $step_cell -location [pin_xy $head_pin] -buffer_name clk_step -net_name clk_step_net
-        set head [inserted_buffer $head_pin]
+        set head [add_step_buffer $head $step_cell]
         incr added
       }
       lappend next [list $head $pins]

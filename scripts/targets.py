@@ -28,6 +28,7 @@ CLOCK_PERIODS_PS = {"clk": 943.0, "axil_clk": 1886.0, "scan_clk": 10000.0}
 PORT_SKEW_SHARE = 0.05             # of the period, or PORT_SKEW_MIN_PS where that is larger
 PORT_SKEW_MIN_PS = 30.0
 PORT_SKEW_MAX_PS = max(PORT_SKEW_SHARE * CLOCK_PERIODS_PS["clk"], PORT_SKEW_MIN_PS)
+ECO_CELLS_MAX = {"bre_slice": 300, "bre_search": 300, "bre_top": 100}
 
 PHYSICAL_TYPES = {"CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"}
 PHYSICAL_NAMES = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -343,6 +344,31 @@ def port_skew_rows(signoff_dir):
     return rows
 
 
+# Revision B's own run compares its layout with the base's routed database
+# ([frozen]), and the ECO limit counts the cells that it adds or moves.
+def eco_rows(signoff_dir):
+    rows = []
+    for level in LEVELS:
+        limit = f"at most {ECO_CELLS_MAX[level]} added or moved"
+        report, error, source = signoff_report(signoff_dir, f"{level}-revb")
+        if report and not ran(report, "frozen"):
+            error = "the frozen check did not run"
+        figures = report.get("figures", {}) if report and not error else {}
+        counts = {name: figure_value(figures, name)
+                  for name in ("cells_added", "cells_moved", "cells_removed", "cells_resized")}
+        if not error and None in counts.values():
+            error = "no " + ", ".join(name for name, value in counts.items() if value is None) + " in the report"
+        if error:
+            rows.append(Row("revision-B ECO cells", level, f"not read ({error})", limit, False, source))
+            continue
+        touched = counts["cells_added"] + counts["cells_moved"]
+        rows.append(Row("revision-B ECO cells", level,
+                        f"{touched:.0f} ({counts['cells_added']:.0f} added, {counts['cells_moved']:.0f} moved; "
+                        f"{counts['cells_removed']:.0f} removed, {counts['cells_resized']:.0f} resized)",
+                        limit, touched <= ECO_CELLS_MAX[level], source))
+    return rows
+
+
 # PARTITION CLOCK PINS
 CLOCK_TCL = """\
 read_db $::env(TARGETS_ODB)
@@ -553,6 +579,7 @@ def main():
     rows.append(power_load_row(signoff_dir))
     rows.extend(clock_rows(databases["bre_top"], spef, views, work))
     rows.extend(port_skew_rows(signoff_dir))
+    rows.extend(eco_rows(signoff_dir))
 
     widths = [max(len(getattr(row, field)) for row in rows) for field in ("target", "level", "figure", "limit")]
     header = ("target", "level", "figure", "limit")
