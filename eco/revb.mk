@@ -60,7 +60,10 @@ $(REVB_BUILD)/eco.odb: $(REVB_BUILD)/eco_placed.odb FORCE
 	    test $$status -eq 0 || { tail -n 20 $(REVB_BUILD)/logs/eco_route_$$attempt.log; exit 1; }'
 
 # FINISH, GDS AND VIEWS
-$(REVB_BUILD)/final.odb: $(REVB_BUILD)/eco.odb FORCE
+$(REVB_BUILD)/touchup.odb: $(REVB_BUILD)/eco.odb FORCE
+	$(call run_stage,touchup,$@,$< flow/corners.tcl flow/kept_routing.tcl flow/groups.tcl $(SDC_INPUTS))
+
+$(REVB_BUILD)/final.odb: $(REVB_BUILD)/touchup.odb FORCE
 	$(call run_stage,finish,$@,$< flow/corners.tcl $(SDC_INPUTS))
 
 $(REVB_BUILD)/final.gds: $(REVB_BUILD)/final.odb FORCE

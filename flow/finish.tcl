@@ -1,5 +1,5 @@
 set_thread_count $::env(THREADS)
-read_db $::env(BUILD_DIR)/eco.odb
+read_db $::env(BUILD_DIR)/touchup.odb
 source flow/corners.tcl
 read_repair_corners
 

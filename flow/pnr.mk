@@ -123,7 +123,14 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb FORCE
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb FORCE
 	$(call run_stage,eco,$@,$< flow/corners.tcl flow/groups.tcl $(SDC_INPUTS))
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.odb FORCE
+# The ECO stage routes the whole block again after its repair, which moved
+# slack by up to 22 ps and left a few pins over the slew limit in route_r5.
+# The touchup stage sizes drivers on those last misses and routes only the
+# nets that it changed.
+$(BUILD_DIR)/touchup.odb: $(BUILD_DIR)/eco.odb FORCE
+	$(call run_stage,touchup,$@,$< flow/corners.tcl flow/kept_routing.tcl flow/groups.tcl $(SDC_INPUTS))
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/touchup.odb FORCE
 	$(call run_stage,finish,$@,$< flow/corners.tcl $(SDC_INPUTS))
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb FORCE
@@ -148,7 +155,7 @@ top_views:
 	  $(MAKE) --no-print-directory final LEVEL=$$level THREADS=$(PARTITION_THREADS) || exit 1; \
 	done
 
-.PHONY: scan floorplan pdn place report_placed cts route eco finish gds views final check_floorplan FORCE
+.PHONY: scan floorplan pdn place report_placed cts route eco touchup finish gds views final check_floorplan FORCE
 scan: $(BUILD_DIR)/scan.odb
 floorplan: $(BUILD_DIR)/floorplan.odb
 pdn: $(BUILD_DIR)/pdn.odb
@@ -157,6 +164,7 @@ report_placed: $(BUILD_DIR)/placed_timing.rpt
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
+touchup: $(BUILD_DIR)/touchup.odb
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(LEVEL)_$(corner).lib)

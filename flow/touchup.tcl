@@ -1,0 +1,332 @@
+set_thread_count $::env(THREADS)
+read_db $::env(BUILD_DIR)/eco.odb
+source flow/corners.tcl
+read_repair_corners
+source flow/kept_routing.tcl
+source flow/groups.tcl
+
+set block [ord::get_db_block]
+set build $::env(BUILD_DIR)
+set level $::env(LEVEL)
+set max_layer $::env(MAX_LAYER)
+
+# CONSTRAINTS
+# The same session settings as the ECO stage.
+set ::clock_tree_built 1
+set ::repair_reset_hold 1
+source $::env(CHECKS_TCL)
+read_checked_sdc $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+if {$level eq "bre_top"} {
+  unset_case_analysis [get_ports test_mode]
+  set_false_path -hold -from [get_clocks axil_clk] -to [get_clocks clk]
+  set_false_path -hold -from [all_registers -clock clk] -to [get_clocks axil_clk]
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use $dont_use
+
+# SAVED ROUTING
+set saved [save_routing $block]
+utl::report "touchup: [dict size $saved] signal nets saved"
+
+# EXTRACTED PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef $build/touchup_extracted.spef
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+proc touchup_reports {title} {
+  utl::report "touchup: $title"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+  report_tns -min
+  report_check_types -max_slew -max_capacitance -violators
+}
+touchup_reports "before, extracted"
+
+# SIZE FAMILIES
+# A master's larger sizes keep its function and threshold voltage, so the
+# SLVT share is unchanged.
+proc size_name {name} {
+  if {[regexp {^([A-Z][A-Za-z0-9]*?)x([0-9p]+)(f?)_(ASAP7_75t_[A-Z]+)$} $name -> family drive fast suffix]} {
+    return [list $family$suffix [expr {[string map {p .} [regsub {^p} $drive 0p]]}] $fast]
+  }
+  return {}
+}
+proc dont_use_master {name} {
+  foreach pattern $::dont_use {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+set families {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    set size [size_name $name]
+    if {[llength $size] && ![dont_use_master $name]} {
+      dict lappend families [lindex $size 0] [list [lindex $size 1] $name]
+    }
+  }
+}
+proc larger_masters {name} {
+  set size [size_name $name]
+  if {![llength $size] || ![dict exists $::families [lindex $size 0]]} {
+    return {}
+  }
+  set larger {}
+  foreach entry [lsort -real -index 0 [dict get $::families [lindex $size 0]]] {
+    if {[lindex $entry 0] > [lindex $size 1]} {
+      lappend larger [lindex $entry 1]
+    }
+  }
+  return $larger
+}
+
+# A cell may be sized only off the clock network: registers, clock gates and
+# any cell with a pin on a clock stay as they are, so the clock tree and its
+# loads are untouched.
+proc sizable {cell} {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[[$inst getMaster] isSequential] || [$inst isDoNotTouch]} {
+    return 0
+  }
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin is_clock]} {
+      return 0
+    }
+  }
+  return [llength [larger_masters [get_property $cell ref_name]]]
+}
+
+proc worst_setup {} {
+  set worst 1e9
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 1] {
+    set worst [expr {min($worst, [$path_end slack] * 1e12)}]
+  }
+  return $worst
+}
+
+set before [placement_snapshot $block]
+set resized {}
+proc size_up {cell} {
+  set name [get_full_name $cell]
+  if {![dict exists $::resized $name]} {
+    dict set ::resized $name [get_property $cell ref_name]
+  }
+  replace_cell $cell [lindex [larger_masters [get_property $cell ref_name]] 0]
+}
+
+# SLEW
+# Each input pin within 5% of the 320 ps limit gets its driver sized up one
+# step a round. A pin over the limit itself whose driver cannot be sized
+# further gets one BUFx4 half-way from it, with the driver back at its first
+# size. Pins inside the margin only are not buffered, to keep the change
+# small.
+set slew_limit 320
+set_max_transition [expr {0.95 * $slew_limit}] [current_design]
+set slew_buffers 0
+set slew_left {}
+for {set round 0} {$round < 6} {incr round} {
+  set drivers {}
+  set count 0
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] || [get_property $pin direction] ne "input" || [dict exists $slew_left $name]} {
+      continue
+    }
+    incr count
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      dict set slew_left $name "no single driver"
+      continue
+    }
+    dict lappend drivers [get_full_name [get_cells -of_objects $driver]] $pin
+  }
+  utl::report "touchup: slew round $round, $count input pins over [expr {0.95 * $slew_limit}] ps"
+  set changed 0
+  dict for {cell_name loads} $drivers {
+    set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]]
+    if {[sizable $cell]} {
+      size_up $cell
+      incr changed
+      continue
+    }
+    foreach pin $loads {
+      set net [get_nets -of_objects $pin]
+      set driver [get_pins -of_objects $net -filter "direction == output"]
+      if {[get_property $driver is_clock]} {
+        dict set slew_left [get_full_name $pin] "on the clock network"
+        continue
+      }
+      if {[get_property $pin slew_max] <= $slew_limit} {
+        dict set slew_left [get_full_name $pin] "inside the margin, driver not sizable"
+        continue
+      }
+      if {[dict exists $resized $cell_name]} {
+        replace_cell $cell [dict get $resized $cell_name]
+        dict unset resized $cell_name
+      }
+      lassign [pin_xy $pin] load_x load_y
+      lassign [pin_xy $driver] driver_x driver_y
+      insert_buffer -net [get_full_name $net] -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_R \
+        -location [list [expr {($load_x + $driver_x) / 2}] [expr {($load_y + $driver_y) / 2}]] \
+        -buffer_name touchup_slew -net_name touchup_slew_net
+      dict set slew_left [get_full_name $pin] "buffered"
+      incr slew_buffers
+      incr changed
+    }
+  }
+  if {!$changed} {
+    break
+  }
+  if {$slew_buffers} {
+    # New nets have no extracted parasitics: every net takes an estimate and
+    # the extraction is read again without the nets whose pins changed.
+    estimate_parasitics -placement
+    set stale {}
+    foreach net [$block getNets] {
+      set name [$net getName]
+      if {![$net isSpecial] && (![dict exists $saved $name] || [lindex [dict get $saved $name] 0] ne [net_signature $net])} {
+        dict set stale [string map {\\ {}} $name] 1
+      }
+    }
+    filter_spef $spef $build/touchup_kept.spef $stale
+    foreach corner {slow fast} {
+      read_spef -corner $corner $build/touchup_kept.spef
+    }
+  }
+}
+set_max_transition $slew_limit [current_design]
+dict for {name reason} $slew_left {
+  utl::report "touchup: slew at $name ($reason)"
+}
+
+# SETUP
+# Each slow-corner endpoint within 10 ps of missing gets the one size-up on
+# its data path that gains it the most, at most one a round. A size-up that
+# costs the design's worst slack is not taken.
+set setup_margin 10
+proc setup_misses {margin} {
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -sort_by_slack \
+                      -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+    lappend misses [list [$path_end pin] [[$path_end path] pins]]
+  }
+  return $misses
+}
+set setup_sized 0
+set setup_left {}
+for {set round 0} {$round < 4} {incr round} {
+  set misses [setup_misses $setup_margin]
+  utl::report "touchup: setup round $round, [llength $misses] endpoints under $setup_margin ps"
+  set changed 0
+  foreach miss $misses {
+    lassign $miss endpoint pins
+    set endpoint_name [get_full_name $endpoint]
+    set slack [get_property $endpoint slack_max]
+    if {$slack >= $setup_margin} {
+      continue
+    }
+    set worst [worst_setup]
+    set candidates {}
+    foreach pin $pins {
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output" || [get_property $pin is_clock]} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {[sizable $cell]} {
+        lappend candidates $cell
+      }
+    }
+    set best {}
+    set best_slack $slack
+    foreach cell $candidates {
+      set master [get_property $cell ref_name]
+      replace_cell $cell [lindex [larger_masters $master] 0]
+      set trial [get_property $endpoint slack_max]
+      if {$trial > $best_slack + 0.5 && [worst_setup] >= min($worst, $trial)} {
+        set best $cell
+        set best_slack $trial
+      }
+      replace_cell $cell $master
+    }
+    if {![llength $best]} {
+      dict set setup_left $endpoint_name [format "%.1f ps" $slack]
+      continue
+    }
+    set master [get_property $best ref_name]
+    size_up $best
+    utl::report [format "touchup: %s %.1f to %.1f ps, %s %s to %s" $endpoint_name $slack $best_slack \
+                   [get_full_name $best] $master [get_property $best ref_name]]
+    dict unset setup_left $endpoint_name
+    incr changed
+    incr setup_sized
+  }
+  if {!$changed} {
+    break
+  }
+}
+dict for {name reason} $setup_left {
+  utl::report "touchup: setup at $name left at $reason"
+}
+touchup_reports "after sizing, extracted wires on unchanged nets"
+file delete $spef $build/touchup_kept.spef
+
+# LEGALIZATION
+# Only the changed cells move. Taps and endcaps stay locked with the rest.
+remove_fillers
+legalize_changed $block $before
+set moved 0
+set physical_moved 0
+foreach name [changed_cells $block $before] {
+  if {![dict exists $before $name]} {
+    continue
+  }
+  if {[[[$block findInst $name] getMaster] getType] ne "CORE"} {
+    incr physical_moved
+  } elseif {[lindex [dict get $before $name] 1] ne [[$block findInst $name] getLocation]} {
+    incr moved
+  }
+}
+if {$physical_moved} {
+  utl::error FLW 40 "$physical_moved taps or endcaps moved"
+}
+filler_placement {DECAP*_ASAP7_75t_R FILLER*_ASAP7_75t_R DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_SL FILLER*_ASAP7_75t_SL}
+check_placement -verbose
+utl::report "touchup: [dict size $resized] cells sized, $slew_buffers buffers added, $moved cells moved by legalization"
+
+# ROUTING
+# A full global route gives the changed nets their guides. Every other net
+# takes back its own wire and guides, so only the changed nets are routed.
+clear_routing $block
+global_connect
+set_global_routing_layer_adjustment M2-$max_layer 0.3
+if {$level eq "bre_top"} {
+  set_global_routing_layer_adjustment M6-M7 0.1
+}
+global_route -congestion_iterations 50 -congestion_report_file $build/touchup_congestion.rpt
+set rerouted [restore_routing $block $saved]
+utl::report "touchup: [llength $rerouted] nets to route: [join $rerouted { }]"
+detailed_route -output_drc $build/touchup_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $build/touchup_antenna.rpt
+
+write_db $build/touchup.odb
+
+# The database is written ahead of extraction, which rewrites the wires.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+touchup_reports "after routing, extracted"
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+file delete $spef
