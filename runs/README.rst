@@ -242,6 +242,36 @@ at FF). Overflow is the total of global routing with a layer adjustment of
      - 0
      - 9,330
      - `route_r4.rst`
+   * - ``route_r5``
+     - ``bre_slice``
+     - routed, ECO, GDS, views (rebuild of ``route_r4``'s flow)
+     - -0.3
+     - -0.0003 (1 endpoint)
+     - +14.5
+     - 0
+     - 0
+     - 8,699
+     - `route_r5.rst`
+   * - ``route_r5``
+     - ``bre_search``
+     - port registers balanced apart (worktree build)
+     - -8.8
+     - -0.0088 (1 endpoint)
+     - +9.1
+     - 0
+     - 0
+     - 9,309
+     - `route_r5.rst`
+   * - ``route_r5``
+     - ``bre_top``
+     - trunk balanced at both corners; routed, ECO, GDS, views
+     - -210.0
+     - -0.507 (36 endpoints)
+     - -51.7 (shift, FF)
+     - 0
+     - see record
+     - see record
+     - `route_r5.rst`
 
 Partition areas include their four SRAMs (5,618 um2), and the top's includes
 its five partitions as blocks (91,408 um2).
@@ -386,3 +416,7 @@ Each check that the project wrote was run once on a bad input and failed:
      - the peak rule with ``<=``, adjacency without h distance 7, round half
        up, the base RTL on revision-B data
      - ``BENCH FAIL`` in every case
+   * - ``scripts/targets.py``, revision-B ECO cells
+     - a copy of the search's revision-B sign-off report with
+       ``cells_added`` set to 301; a report without the frozen check
+     - the search's row FAILs; "the frozen check did not run"

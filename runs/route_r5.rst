@@ -108,3 +108,182 @@ bound then took that latency as part of the path. Sign-off times the reset
 pins from the clock edge, without that latency. The repair sessions now drop
 the reset pins' setup side. The flow's setup at global route went from
 -416 ps to -64 ps.
+
+The search with its port registers balanced apart
+-------------------------------------------------
+
+The search was rebuilt from the tree onwards with the balance (a worktree
+checkout of commit ``5dd0d83``, whose search path is that of the current
+flow) and signed off with ``--record`` from that checkout, so the lock
+comparison was not applicable there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS unless noted)
+     - base rebuild
+     - port registers balanced
+   * - port register spread (ps, limit 47.15)
+     - 72.2 (223 of 380 over)
+     - 35.7 (clocks pass)
+   * - setup (ps)
+     - +30.3
+     - -8.8 (one endpoint)
+   * - hold at FF (ps)
+     - +14.0
+     - +9.1
+   * - slew over 320 ps (pins)
+     - 0
+     - 4 (worst 332.2 ps)
+   * - clock latency, skew (ps)
+     -
+     - 344.7, 137.4
+   * - power, workload at TT (mW)
+     - 16.7
+     - 16.6
+
+::
+
+    PASS  clocks       10 of 10 items passed, 613 s
+    fail setup/func/SS: -0.008821 ns (at least 0), u_output.arrive_beat[0]$_DFF_P_/QN to res_data[30]$_DFF_P_/D; 1 of 9241 endpoints miss, by 0.008821 ns in all
+    fail slew/func/SS: 4 pins over; worst _17459_/A2 0.3322 ns (at most 0.32), _17548_/A2 0.3291 ns (at most 0.32)
+
+The result registers are clocked about 70 ps earlier than before, which
+takes that time from the paths into them; the ECO stage's repair read
++31.7 ps of setup on the extracted wires before it routed the whole block
+again, which left the one path 8.8 ps short. Both partitions' last misses
+are of this kind (see the pending rows): the ECO stage's final routing
+moves slack and slew after its repair.
+
+The scan shift simulation passes on the netlists of this run's main build
+(the base search): slice 49 s, search 52 s, top 130 s, trace and simulation.
+
+The top
+-------
+
+The top was rebuilt from the tree onwards with the trunk balanced at both
+corners and the reset pins' setup side out of the repair sessions (commit
+``9e42406``), on the partitions of this run's main build (the base slice and
+search). The flow's setup at global route after repair was -127.8 ps (was
+-418.9 ps in the first tree), and its ECO stage put in 432 hold cells, left
+one endpoint and split 84 nets for slew (``route_r4``: 1,620 hold cells, 455
+endpoints left, and a global route that did not end). Its own extraction
+before the final routing read +17.5 ps of setup; after the ECO stage routed
+the whole top again, the crowded west region's nets came out longer:
+
+    fail setup/func/SS: -0.21003 ns (at least 0), snap_data[83] to u_snap_in.skid_data_q[83]$_DFF_P_/D; 36 of 13405 endpoints miss, by 0.5073 ns in all
+    fail slew/func/SS: 70 pins over; worst wire4707/A 0.5024 ns (at most 0.32), wire12008/A 0.4567 ns (at most 0.32)
+    fail hold/func/FF: -0.032981 ns (at least 0), scan_in[0] to u_axil_regs.bvalid_q$_SDFF_PN0_/SI; 13 of 13401 endpoints miss, by 0.07255 ns in all
+    fail hold/shift/FF: -0.051672 ns (at least 0), s_axil_bready to u_axil_regs.bvalid_q$_SDFF_PN0_/D; 62 of 13442 endpoints miss, by 1.458 ns in all
+    fail port_skew/func/SS/clk: 0.096528 ns (at most 0.04715), u_snap_in.skid_data_q[78]$_DFF_P_/CLK at 0.849, mean 0.7525; 137 of 1175 port registers over
+
+The snapshot path ``snap_data[83]`` runs through two hold cells from the
+route stage and two more from the ECO stage (HB3 and HB1 at 231 and 133 ps
+behind a 213 ps slew). The west region's port registers are clocked 96 ps
+after the mean at SS once routed, where the tree's estimate had them near
+it; the top's port registers need the same balance on global routes as the
+search's, which is not in this run.
+
+Three earlier misses are closed: equivalence with test mode free (the
+divider's gate keeps ``test_mode``), the RTL check (one register per
+response, ``recent_q`` packed) and the static IR drop (five feed points
+under each pad); the sign-off command reported each pending row as having
+nothing under it.
+
+Flat timing across the hierarchy (``FLAT_SIGNOFF_DIR=build/signoff-r5 make
+flat_timing``, sign-off's netlists and SPEF of this run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (ps)
+     - setup endpoints under 0
+     - hold WNS (ps)
+     - hold endpoints under 0
+   * - func SS
+     - -278.9
+     - 269
+     - -33.9
+     - 34
+   * - func FF
+     - +127.1
+     - 0
+     - -51.8
+     - 971
+   * - shift SS
+     - +5338.3
+     - 0
+     - -33.9
+     - 34
+   * - shift FF
+     - +5669.9
+     - 0
+     - -51.8
+     - 976
+
+The worst hold path ends inside ``u_slice2`` (``u_control.pending_slot[5]``),
+on a path from the top into the partition's input: the partitions' minimum
+input budgets are not yet derived from the top's fastest channel paths.
+
+Touchup stage and the partitions' sign-off
+------------------------------------------
+
+The last misses of both partitions came from the ECO stage's final routing
+of the whole block. A touchup stage (``flow/touchup.tcl``, between the ECO
+stage and finish) sizes drivers on the remaining setup and slew misses on
+its own extraction, legalizes only the changed cells and routes only their
+nets, and every other wire stays as it was. Both partitions were taken
+through it and signed off with ``--record`` in a worktree checkout of commit
+``c8e452f`` (the slice from this run's ECO database, the search from its
+port-balanced build), so the lock comparison was not applicable there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS unless noted)
+     - ``bre_slice`` before
+     - ``bre_slice`` after
+     - ``bre_search`` before
+     - ``bre_search`` after
+   * - cells sized, buffers added, nets routed
+     -
+     - 8, 0, 20
+     -
+     - 8, 1, 18
+   * - setup (ps)
+     - -0.3
+     - +22.2
+     - -8.8
+     - +31.6
+   * - hold at FF (ps)
+     - +14.5
+     - +14.5
+     - +9.1
+     - +9.0
+   * - slew over 320 ps (pins)
+     - 3
+     - 0
+     - 4
+     - 0
+   * - port register spread (ps, limit 47.15)
+     - 34.8
+     - 34.8
+     - 35.7
+     - 35.8
+   * - power, workload at TT (mW)
+     - 23.0
+     - 23.0
+     - 16.6
+     - 16.6
+
+::
+
+    SIGNOFF PASS bre_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS bre_search: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The top of this run was built on the main build's partitions, before both
+changes, and is not yet rebuilt on the signed-off ones. Revision B of both
+partitions was built by the ECO scripts on this run's base databases
+(slice +128 cells, search +226; equivalence and frozen pass) but not yet on
+the signed-off partitions, and has no full sign-off here.

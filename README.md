@@ -7,25 +7,24 @@ block is a 6:1 strip in ASAP7 at 1.06 GHz with three levels: four antenna-group
 slices (`bre_slice`), one beam-search partition (`bre_search`) and the top
 (`bre_top`), with 20 single-port SRAMs in all.
 
-![Routed top](runs/route_r3/final_bre_top.png)
+![Routed top](runs/route_r5/final_bre_top.png)
 
-*The routed top of run `route_r3`: the west region, the five partitions
+*The routed top of run `route_r5`: the west region, the five partitions
 (slice 0, slice 1, search, slice 2, slice 3) with the channels between them,
 and the east region, with the top's wires on M6 and M7 over the partitions
 (picture by `flow/finish.tcl`).*
 
 ## Status
 
-Figures are from run `route_r4` (see `runs/route_r4.rst`): the partitions
-were built from commit `6ce5f2e`, signed off with `--record` and recorded in
-commit `0667df6`; the top is being rebuilt from commit `64f841b` and has no
-sign-off run yet, so its figures below are still those of run `route_r3`
-(commit `f5ba855`). Figures that touch the SRAM rest on its typical-only
-view and are estimates.
-
-`bre_slice` is signed off (`SIGNOFF PASS bre_slice: 28 passed`, run
-`route_r4`). `bre_search` fails only its port register spread. `bre_top` is
-not signed off.
+Figures are from run `route_r5` (see `runs/route_r5.rst`). Both partitions
+are signed off: `SIGNOFF PASS bre_slice: 27 passed` and `SIGNOFF PASS
+bre_search: 27 passed`, built in a worktree checkout of commit `c8e452f`
+(flow with the search's port register balance and the touchup stage) and
+recorded with `--record`; the lock comparison was not applicable in that
+checkout. The top of `route_r5` (commit `9e42406`, built on the partitions
+before those two changes) is not signed off: `SIGNOFF FAIL bre_top` with
+slack, electrical, clocks, levels and record open. Figures that touch the
+SRAM rest on its typical-only view and are estimates.
 
 RTL was frozen at commit `caa1a64`; commit `f43d916` changed the top after
 the freeze for the reasons that run `route_r3` gave (beat relays, one
@@ -34,21 +33,20 @@ specification, RTL freeze).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock 943 ps at SS | setup slack >= 0 | slice +16.8 ps, search +30.3 ps; top -759.1 ps in `route_r3` | `route_r4`, `route_r3` |
-| hold, every corner | slack >= 0 | slice +14.6 ps, search +14.0 ps; top -101.1 ps in `route_r3` | `route_r4`, `route_r3` |
+| core clock 943 ps at SS | setup slack >= 0 | slice +22.2 ps, search +31.6 ps; top -210.0 ps (36 endpoints, open) | `route_r5` |
+| hold, every corner | slack >= 0 | slice +14.5 ps, search +9.0 ps; top -51.7 ps in shift at FF (open) | `route_r5` |
 | snapshot period | at most 530 cycles | 529 cycles | bench `test=workload` |
-| coarse-to-zoom turnaround | at most 18 cycles | 15 (13 to 15 over the repeater settings, beat relays on or off) | `make turnaround` |
-| partition die | slice 18,250 um2, search 20,350 um2 | slice 141.696 x 127.440 um (18,058 um2), search 157.248 x 127.440 um (20,040 um2) | `route_r4` |
-| strip outline | 6:1 (5.9 to 6.1), 105,600 um2 | 799.632 x 131.760 um (105,360 um2, 6.07:1) from the derived height; the routed top of `route_r3` was 5.5:1 | `route_r4` floorplan |
-| channels between partitions | at most 10 um | 9.936 um | `route_r4` floorplan |
-| routing | no violations | 0 router and 0 DRC violations in both partitions | `route_r4` |
-| electrical | slew 320 ps, capacitance, fanout | both partitions pass (12 and 37 pins over in `route_r3`) | `route_r4` |
-| static IR drop | 1% in a partition, 2% at the top | slice 0.41%, search 0.40%; top 2.07% on VDD in `route_r3` (open) | `route_r4`, `route_r3` |
-| clock spread at port registers | 5% of the period (47.15 ps) | slice passes, search 72.2 ps (open) | `route_r4` |
-| partition clocks at the top | within 47 ps of the top's registers | all five within 8.3 ps after the tree (the search was 82.3 ps early in `route_r3`) | `route_r4` tree |
-| power (workload, TT) | | slice 23.0 mW, search 16.7 mW; top 135.8 mW in `route_r3` | `route_r4`, `route_r3` |
-| coverage | 90% of lines and branches | 100% and 100% at the partitions | `route_r4` |
-| scan chains | 8 per level, each shifting end to end | all pass on `route_r3`'s netlists; not yet run on `route_r4` | `make scan_shift` |
+| coarse-to-zoom turnaround | at most 18 cycles | 15 | `make turnaround` |
+| partition die | slice 18,250 um2, search 20,350 um2 | 18,058 um2 and 20,040 um2 | `route_r5` |
+| strip outline | 6:1 (5.9 to 6.1), 105,600 um2 | 799.632 x 131.760 um (105,360 um2, 6.07:1) | `route_r5` |
+| routing, DRC, LVS | no violations | clean at all three levels | `route_r5` |
+| electrical | slew 320 ps, capacitance, fanout | both partitions pass; top 70 pins over (worst 502.4 ps, open) | `route_r5` |
+| static IR drop | 1% in a partition, 2% at the top | all three levels pass | `route_r5` |
+| clock spread at port registers | 5% of the period (47.15 ps) | slice 34.8 ps, search 35.8 ps; top 96.5 ps (open) | `route_r5` |
+| power (workload, TT) | | slice 23.0 mW, search 16.6 mW, top 127.2 mW | `route_r5` |
+| scan chains | 8 per level, each shifting end to end | all pass on `route_r5`'s netlists | `make scan_shift` |
+| flat timing | setup and hold >= 0 across the hierarchy | setup -278.9 ps at SS, hold -51.8 ps at FF into `u_slice2` (open) | `route_r5` |
+| ECO cells (revision B) | 300 per partition, 100 at the top | slice 128, search 226 (on `route_r5`'s base databases) | `route_r5` |
 
 Closed:
 
@@ -61,8 +59,12 @@ Closed:
 - Flow stages from synthesis to GDS and timing views, one script each with
   content-keyed checkpoints. The strip's height is derived from the
   partitions' areas at every build.
-- `bre_slice` signed off. The search's hold at its inputs and both
-  partitions' slew misses are closed.
+- `bre_slice` and `bre_search` signed off (`route_r5`). The search's port
+  registers are balanced on global routes, and a touchup stage closes the
+  last setup and slew misses without rerouting unchanged nets.
+- The top's equivalence, RTL check and static IR drop pass (`route_r5`).
+- Revision B of both partitions as ECO scripts on the routed databases
+  (`make revb_final`), with equivalence and frozen checks passing.
 - Both ECOs as RTL patches in `eco/` with the model's options and
   revision-B cases: design, bench and mutants pass at every level on
   revision B; the peak rule is a bit-serial compare (+142 cells, +7 flops in
@@ -74,13 +76,16 @@ Closed:
 
 Open (figures on `signoff/pending`):
 
-- `bre_search`: port register spread 72.2 ps (limit 47.15 ps). A balance of
-  the port registers among themselves is being tried on a copy.
-- `bre_top`: the rebuild of `route_r4` has no sign-off run yet; its pending
-  rows still carry `route_r3`'s figures.
-- Flat timing, targets and the scan shift simulation on `route_r4`.
-- Both ECOs as scripts on the routed databases, their sign-off, the
-  revision-B views and release 1.0.
+- `bre_top`: setup -210.0 ps on the snapshot inputs, 70 slew pins and the
+  west region's port register spread (96.5 ps), all after the ECO stage's
+  full rerouting of the crowded west region; hold on the AXI4-Lite port
+  paths; the top is not yet rebuilt on the signed-off partitions or through
+  the touchup stage; its figures are not recorded.
+- Flat timing across the hierarchy (hold into the partitions' inputs) and
+  `make targets` on `route_r5`.
+- Revision B on the signed-off partitions, its full sign-off, the top's
+  revision B, `make signoff` for both revisions, the hand-off views of the
+  top and release 1.0.
 
 ## Layout of the repository
 
