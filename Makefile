@@ -24,7 +24,7 @@ SYNTH_LIB_FILES := $(foreach vt,LVT RVT,\
 
 $(LIB_CACHE)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
 	@mkdir -p $(LIB_CACHE)
-	gunzip -c $< > $@.tmp && mv $@.tmp $@
+	gunzip -c $< > $@.$$$$.tmp && mv $@.$$$$.tmp $@
 
 # SYNTHESIS
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(LEVEL).json)
