@@ -266,6 +266,12 @@ input fails the target. Each folder holds:
    * - ``README.txt``
      - the list above and the notes below, for the level
 
+Each timing view is written in a session of its own corner from the final
+database's extraction, read back as SPEF. Extracted without that step, the
+timer ignored the wires, and the views of runs before ``route_r6`` carried
+cell delays only (the slice's insertion delay at SS read 222 ps instead of
+334 ps).
+
 The PDK's extraction rules hold a single RC corner, so one extraction serves
 every corner and the three SPEF files are copies. The project's SDC files are
 Tcl that read the sign-off helper, which the SoC flow does not have, so

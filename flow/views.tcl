@@ -12,8 +12,17 @@ set ::writing_views 1
 source $::env(CHECKS_TCL)
 read_checked_sdc $::env(SDC_FUNC)
 
+# In a session of one corner the timer ignores the extraction until it is
+# written out and read back: the views before route_r6 carried no wire
+# parasitics (the top's registers at 221 ps mean arrival at the fast corner
+# against 496 ps with the SPEF read, and the slice's slow insertion delay
+# at 222 ps).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef $::env(BUILD_DIR)/views_$corner.spef
+write_spef $spef
+read_spef $spef
+file delete $spef
 
 write_timing_model -library_name ${level}_$corner -cell_name $level \
   $::env(BUILD_DIR)/${level}_$corner.lib
