@@ -337,10 +337,27 @@ the snapshot and result ports). Each tap is therefore balanced at both
 corners with two kinds of pad: a buffer beside the last one, or a buffer at
 the other end of its channel, which brings about 110 um of wire. The taps
 then sit within 21 ps of each other at the slow corner and 28 ps at the
-fast one. Each partition's clock pin hangs on the
-tap beside it, and each region's sinks hang behind two delay buffers on
-theirs; the tree builder builds the branches below, and the top's sinks are
-then balanced like a partition's.
+fast one. Each region's sinks hang behind two delay buffers on their tap;
+the tree builder builds the branches below, and the top's sinks are then
+balanced like a partition's. Each partition's clock pin starts on the tap
+beside it. Its registers are clocked at the pin plus the insertion delay of
+its timing view, 334 ps for the slice and 393 ps for the search at the slow
+corner, which put the search's registers 142 ps after the top's mean on its
+tap (``route_r6``). A pin that comes late moves up its chain of pads and
+trunk buffers to the net that leaves its registers nearest the top's mean,
+and one that comes early takes pad buffers in front of it.
+
+The routed top needs one more step. On the routed extraction of
+``route_r5`` the snapshot input's registers came 48 to 91 ps after the
+registers' mean, where the estimates of placement and global routing had
+read them within the window: their step buffers stand up to 20 um apart in
+the crowded west region, and the head registers' clock gate feeds four
+levels of tree. The top's hold stage therefore reads the slow corner on the
+ECO stage's extraction, and each group of port registers on a local buffer
+that is late sheds step buffers ahead of it (one per 20 ps), while a late
+group behind a clock gate takes the gate's clock up to two buffers further
+up the tree. On ``route_r5``'s database this brought the port registers from
+up to +91 ps to between -24 and +34 ps of the mean before rerouting.
 
 Taps and rows
 -------------
