@@ -1,7 +1,13 @@
 set_thread_count $::env(THREADS)
-read_db $::env(BUILD_DIR)/eco_placed.odb
-set block [ord::get_db_block]
+# ROUTE_NAME names the stage whose NAME_placed.odb this session routes into
+# NAME.odb: the ECO stages (eco, the default) or the top's hold stage (hold).
+set stage_name eco
+if {[info exists ::env(ROUTE_NAME)]} {
+  set stage_name $::env(ROUTE_NAME)
+}
 set build $::env(BUILD_DIR)
+read_db $build/${stage_name}_placed.odb
+set block [ord::get_db_block]
 set max_layer $::env(MAX_LAYER)
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 
@@ -11,7 +17,7 @@ set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 # into eco_unrouted.txt and the next session, started by make, routes its
 # signal nets afresh. A retry in the same session left 10 violations where
 # a new session routed clean.
-set unrouted_file $build/eco_unrouted.txt
+set unrouted_file $build/${stage_name}_unrouted.txt
 if {[file exists $unrouted_file]} {
   set handle [open $unrouted_file]
   set names [split [string trim [read $handle]] \n]
@@ -29,7 +35,7 @@ if {[file exists $unrouted_file]} {
 
 # DETAILED ROUTING
 utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+set failed [catch {detailed_route -output_drc $build/${stage_name}_drc.rpt -droute_end_iter 64 -verbose 1} message]
 set log [utl::teeStringEnd]
 if {$failed} {
   if {[regexp {Pin (\S+)/\S+ does not have access point} $log -> name]} {
@@ -41,6 +47,6 @@ if {$failed} {
   }
   utl::error ECO 10 "detailed routing failed: $message"
 }
-check_antennas -report_file $build/eco_antenna.rpt
+check_antennas -report_file $build/${stage_name}_antenna.rpt
 
-write_db $build/eco.odb
+write_db $build/$stage_name.odb

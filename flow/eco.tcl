@@ -2,6 +2,7 @@ set_thread_count $::env(THREADS)
 read_db $::env(BUILD_DIR)/route.odb
 source flow/corners.tcl
 read_repair_corners
+source flow/kept_routing.tcl
 
 set block [ord::get_db_block]
 set level $::env(LEVEL)
@@ -29,6 +30,19 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 # The HB delay cells stay barred: the hold cells below are placed by name.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# KEPT WIRES AT THE TOP
+# At the top, the second full detailed routing took the crowded west
+# region's nets on longer paths: the snapshot inputs read +17.5 ps of setup
+# on this stage's own extraction before it and -230 ps after, and 70 pins
+# went over the slew limit (route_r5). The top therefore keeps every
+# unchanged net's wire, and a routing session of its own (eco/eco_route.tcl)
+# routes only the new and changed nets. The copies are taken ahead of
+# extraction, which rewrites every wire.
+set keep_wires [expr {$level eq "bre_top"}]
+if {$keep_wires} {
+  set kept_routing [save_routing $block]
+}
 
 # EXTRACTED PARASITICS
 # The estimates of placement and global routing left the routed slice of run
@@ -69,20 +83,8 @@ report_check_types -max_slew -max_capacitance -violators
 # it crashed in a trial. So all wires go, and the guides are saved and
 # cleared, since with guides left the first inserted buffer crashed the
 # session in the global router's bookkeeping. The timer keeps the extracted
-# parasitics.
-# A net's signature: each pin's cell, master, location and orientation.
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-                    [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [list PORT [$bterm getName]]
-  }
-  return [lsort $pins]
-}
+# parasitics. The top keeps its wires as copies instead (KEPT WIRES AT THE
+# TOP) and routes in a session of its own, as the revision-B ECO does.
 set saved_guides {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -155,44 +157,6 @@ proc changed_nets {block saved_guides} {
   }
   return $names
 }
-# Copies a SPEF without the nets named in drop (names compared without
-# escapes); returns the number of nets left out.
-proc filter_spef {in out drop} {
-  set fin [open $in r]
-  set fout [open $out w]
-  set section header
-  set index {}
-  set skip 0
-  set dropped 0
-  while {[gets $fin line] >= 0} {
-    if {$skip} {
-      if {[string match "\*END*" $line]} {
-        set skip 0
-      }
-      continue
-    }
-    if {[string match "\*NAME_MAP*" $line]} {
-      set section map
-    } elseif {[string match "\*D_NET *" $line]} {
-      set section nets
-      set ref [lindex [split $line] 1]
-      set name [expr {[dict exists $index $ref] ? [dict get $index $ref] : [string map {\\ {}} $ref]}]
-      if {[dict exists $drop $name]} {
-        set skip 1
-        incr dropped
-        continue
-      }
-    } elseif {[regexp {^\*[A-Z_]+} $line]} {
-      set section other
-    } elseif {$section eq "map" && [regexp {^(\*[0-9]+)\s+(\S+)} $line -> ref name]} {
-      dict set index $ref [string map {\\ {}} $name]
-    }
-    puts $fout $line
-  }
-  close $fin
-  close $fout
-  return $dropped
-}
 set changed [lock_unchanged $block $before]
 detailed_placement {*}$legalize_options
 unlock_all $block
@@ -234,18 +198,6 @@ report_check_types -max_slew -max_capacitance -violators
 # limit 320) without a change, in both passes. Each input pin still over its
 # limit gets a BUFx4 half-way from the driver.
 source flow/groups.tcl
-proc slew_violators {} {
-  utl::teeStringBegin
-  report_check_types -max_slew -violators
-  set log [utl::teeStringEnd]
-  set pins {}
-  foreach line [split $log \n] {
-    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
-      lappend pins $name
-    }
-  }
-  return [lsort -unique $pins]
-}
 set split 0
 foreach name [slew_violators] {
   set pin [get_pins -quiet $name]
@@ -353,7 +305,9 @@ report_worst_slack -min
 # ROUTING AGAIN
 # The global router runs in full on the repaired placement (an incremental
 # global route on a routed partition had not ended after 30 minutes in a
-# trial); the unchanged nets then get their saved guides back.
+# trial); the unchanged nets then get their saved guides back At the top
+# they get their wires back as well, and the database goes to its own
+# routing session.
 filler_placement {DECAP*_ASAP7_75t_R FILLER*_ASAP7_75t_R DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_SL FILLER*_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
@@ -363,29 +317,35 @@ if {$level eq "bre_top"} {
 }
 global_route -congestion_iterations 50 \
   -congestion_report_file $::env(BUILD_DIR)/eco_congestion.rpt
-set restored 0
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {[dict exists $saved_guides $name] &&
-      [lindex [dict get $saved_guides $name] 0] eq [net_signature $net]} {
-    $net clearGuides
-    foreach guide [lindex [dict get $saved_guides $name] 1] {
-      odb::dbGuide_create $net {*}$guide
+if {$keep_wires} {
+  set rerouted [restore_routing $block $kept_routing]
+  utl::report "eco: [llength $rerouted] new or changed nets left to route, every other net keeps its wire"
+  write_db $::env(BUILD_DIR)/eco_placed.odb
+} else {
+  set restored 0
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
     }
-    incr restored
-  } else {
-    incr rerouted
+    set name [$net getName]
+    if {[dict exists $saved_guides $name] &&
+        [lindex [dict get $saved_guides $name] 0] eq [net_signature $net]} {
+      $net clearGuides
+      foreach guide [lindex [dict get $saved_guides $name] 1] {
+        odb::dbGuide_create $net {*}$guide
+      }
+      incr restored
+    } else {
+      incr rerouted
+    }
   }
-}
-utl::report "eco: $restored nets take their guides from the route stage, $rerouted new or changed nets take new ones"
-detailed_route \
-  -output_drc $::env(BUILD_DIR)/eco_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
-check_antennas -report_file $::env(BUILD_DIR)/eco_antenna.rpt
+  utl::report "eco: $restored nets take their guides from the route stage, $rerouted new or changed nets take new ones"
+  detailed_route \
+    -output_drc $::env(BUILD_DIR)/eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+  check_antennas -report_file $::env(BUILD_DIR)/eco_antenna.rpt
 
-write_db $::env(BUILD_DIR)/eco.odb
+  write_db $::env(BUILD_DIR)/eco.odb
+}

@@ -120,14 +120,61 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb FORCE
 
 # The ECO stage repairs on the extracted wires of the routed database and
 # routes it again.
+# At the top, the ECO stage keeps the unchanged nets' wires and leaves the
+# rest to a routing session of its own; a session that ends with code 3 has
+# named a cell whose nets the next one routes afresh (eco/eco_route.tcl).
+ECO_INPUTS := flow/corners.tcl flow/groups.tcl flow/kept_routing.tcl $(SDC_INPUTS)
+ifeq ($(LEVEL),bre_top)
+$(BUILD_DIR)/eco_placed.odb: $(BUILD_DIR)/route.odb FORCE
+	$(call run_stage,eco,$@,$< $(ECO_INPUTS))
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco_placed.odb FORCE
+	$(STAGE) $(BUILD_DIR)/eco_route.key $@ "$(SETTINGS)" eco/eco_route.tcl $< -- \
+	  sh -c 'cp eco/eco_route.tcl $(BUILD_DIR)/logs/eco_route.tcl && rm -f $(BUILD_DIR)/eco_unrouted.txt && \
+	    for attempt in 1 2 3; do \
+	      $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(BUILD_DIR)/logs/eco_route.tcl \
+	        > $(BUILD_DIR)/logs/eco_route_$$attempt.log 2>&1; status=$$?; \
+	      test $$status -eq 3 || break; \
+	    done; \
+	    test $$status -eq 0 || { tail -n 20 $(BUILD_DIR)/logs/eco_route_$$attempt.log; exit 1; }'
+else
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb FORCE
-	$(call run_stage,eco,$@,$< flow/corners.tcl flow/groups.tcl $(SDC_INPUTS))
+	$(call run_stage,eco,$@,$< $(ECO_INPUTS))
+endif
+
+# The two-corner sessions give the top's divided clock the slow corner's
+# latency up to its divider at the fast corner too, and they read the
+# function mode only. The top's hold stage reads one corner at a time in
+# each mode, as sign-off does (flow/hold.tcl), ahead of its touchup.
+ifeq ($(LEVEL),bre_top)
+$(BUILD_DIR)/hold.odb: $(BUILD_DIR)/eco.odb FORCE
+	mkdir -p $(BUILD_DIR)/logs
+	$(STAGE) $(BUILD_DIR)/hold.key $@ "$(SETTINGS)" flow/hold.tcl eco/eco_route.tcl $< flow/corners.tcl flow/kept_routing.tcl flow/groups.tcl $(SDC_INPUTS) -- \
+	  sh -c 'cp flow/hold.tcl $(BUILD_DIR)/logs/hold.tcl && cp eco/eco_route.tcl $(BUILD_DIR)/logs/hold_route.tcl && \
+	    rm -f $(BUILD_DIR)/hold_misses_*.txt $(BUILD_DIR)/hold_*unrouted.txt && \
+	    route() { \
+	      for attempt in 1 2 3; do \
+	        ROUTE_NAME=$$1 $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(BUILD_DIR)/logs/hold_route.tcl \
+	          > $(BUILD_DIR)/logs/$${1}_route_$$attempt.log 2>&1; status=$$?; \
+	        test $$status -eq 3 || break; \
+	      done; \
+	      test $$status -eq 0 || { tail -n 20 $(BUILD_DIR)/logs/$${1}_route_$$attempt.log; exit 1; }; \
+	    }; \
+	    step() { \
+	      HOLD_STEP=$$1 $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(BUILD_DIR)/logs/hold.tcl \
+	        > $(BUILD_DIR)/logs/hold_$$1.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/hold_$$1.log; exit 1; }; \
+	    }; \
+	    step clock && route hold_clock && step func && step shift && step repair && route hold'
+export TOUCHUP_INPUT := hold.odb
+else
+export TOUCHUP_INPUT := eco.odb
+endif
 
 # The ECO stage routes the whole block again after its repair, which moved
 # slack by up to 22 ps and left a few pins over the slew limit in route_r5.
 # The touchup stage sizes drivers on those last misses and routes only the
 # nets that it changed.
-$(BUILD_DIR)/touchup.odb: $(BUILD_DIR)/eco.odb FORCE
+$(BUILD_DIR)/touchup.odb: $(BUILD_DIR)/$(TOUCHUP_INPUT) FORCE
 	$(call run_stage,touchup,$@,$< flow/corners.tcl flow/kept_routing.tcl flow/groups.tcl $(SDC_INPUTS))
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/touchup.odb FORCE
@@ -155,7 +202,7 @@ top_views:
 	  $(MAKE) --no-print-directory final LEVEL=$$level THREADS=$(PARTITION_THREADS) || exit 1; \
 	done
 
-.PHONY: scan floorplan pdn place report_placed cts route eco touchup finish gds views final check_floorplan FORCE
+.PHONY: scan floorplan pdn place report_placed cts route eco touchup hold finish gds views final check_floorplan FORCE
 scan: $(BUILD_DIR)/scan.odb
 floorplan: $(BUILD_DIR)/floorplan.odb
 pdn: $(BUILD_DIR)/pdn.odb
@@ -165,6 +212,7 @@ cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
 touchup: $(BUILD_DIR)/touchup.odb
+hold: $(BUILD_DIR)/hold.odb
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(LEVEL)_$(corner).lib)

@@ -1,5 +1,11 @@
 set_thread_count $::env(THREADS)
-read_db $::env(BUILD_DIR)/eco.odb
+# The partitions touch up the ECO stage's database, the top that of its
+# hold stage (TOUCHUP_INPUT, set by flow/pnr.mk).
+set touchup_input eco.odb
+if {[info exists ::env(TOUCHUP_INPUT)]} {
+  set touchup_input $::env(TOUCHUP_INPUT)
+}
+read_db $::env(BUILD_DIR)/$touchup_input
 source flow/corners.tcl
 read_repair_corners
 source flow/kept_routing.tcl

@@ -1,0 +1,337 @@
+# HOLD STAGE (top)
+# With both corners loaded, a session gives the divided AXI4-Lite clock the
+# slow corner's latency up to its divider at the fast corner too, and the
+# ECO and touchup stages read the function mode only. Sign-off reads one
+# corner at a time in each mode, and in route_r5 it found hold misses that
+# the flow had not seen: -51.7 ps at FF in shift (s_axil_bready to
+# u_axil_regs.bvalid_q/D, 62 endpoints: the tester's inputs count from the
+# registers' mean arrival, and the AXI4-Lite registers sit 77 ps after it),
+# and -33.0 ps at FF in function (scan_in[0] to u_axil_regs.bvalid_q/SI),
+# where the two-corner session read too little setup room to add a cell.
+#
+# The port registers are set first. In route_r5 the west region's snapshot
+# registers came 48 to 91 ps after the registers' mean on the routed
+# extraction (limit 47.15 ps), where placement and global-route estimates
+# had read them within it: their step buffers stand up to 20 um apart in the
+# crowded region. The result registers came 65 ps early.
+#
+# The stage runs in sessions of one corner each (HOLD_STEP), and make routes
+# the changed nets after the clock and repair steps (eco/eco_route.tcl):
+#   clock        slow corner, function mode, on the ECO stage's database: a
+#                group of port registers on one local clock buffer that comes
+#                late sheds step buffers ahead of it, one that comes early
+#                takes more (hold_clock_placed.odb);
+#   func, shift  fast corner, one mode: each endpoint under the margin is
+#                written to hold_misses_MODE.txt with its slack;
+#   repair       slow corner, function mode: each listed endpoint whose
+#                setup slack leaves room gets the smallest delay cell that
+#                covers its worst miss (hold_placed.odb).
+set_thread_count $::env(THREADS)
+set build $::env(BUILD_DIR)
+set step $::env(HOLD_STEP)
+read_db $build/[expr {$step eq "clock" ? "eco.odb" : "hold_clock.odb"}]
+source flow/corners.tcl
+source flow/kept_routing.tcl
+source flow/groups.tcl
+set block [ord::get_db_block]
+
+set hold_margin 10
+# cell, delay at the fast corner into a small load (ps), as in the ECO stage
+set hold_cells {
+  {HB1xp67_ASAP7_75t_R 17}
+  {HB2xp67_ASAP7_75t_R 25}
+  {HB3xp67_ASAP7_75t_R 33}
+  {HB4xp67_ASAP7_75t_R 41}
+}
+
+# One corner and one mode, read as sign-off reads them: the SDC as written,
+# with no flow-only settings, on this session's own extraction.
+proc read_one_corner {corner sdc} {
+  read_view_corner $corner
+  set ::clock_tree_built 1
+  source $::env(CHECKS_TCL)
+  read_checked_sdc $sdc
+  # The timer takes the extraction only once it is read back as SPEF.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef $::env(BUILD_DIR)/hold_$::step.spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+}
+
+# Only new cells move, and only the changed nets lose their wires: a full
+# global route gives them guides, and every other net takes back its own.
+proc legalize_and_keep {block before saved output} {
+  remove_fillers
+  legalize_changed $block $before -max_displacement {2000 400}
+  filler_placement {DECAP*_ASAP7_75t_R FILLER*_ASAP7_75t_R DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_SL FILLER*_ASAP7_75t_SL}
+  check_placement -verbose
+  global_connect
+  clear_routing $block
+  set_global_routing_layer_adjustment M2-$::env(MAX_LAYER) 0.3
+  set_global_routing_layer_adjustment M6-M7 0.1
+  global_route -congestion_iterations 50 -congestion_report_file [file rootname $output]_congestion.rpt
+  set rerouted [restore_routing $block $saved]
+  utl::report "hold: [llength $rerouted] nets left to route"
+  write_db $output
+}
+
+# PORT REGISTERS
+# As in the tree stage: the registers that a path from an input starts or
+# a path to an output ends on.
+proc port_register_pins {} {
+  set pins {}
+  foreach path_end [find_timing_paths -from [all_inputs -no_clocks] \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend pins [$path_end pin]
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 100000 \
+                      -endpoint_path_count 50 -unique_paths_to_endpoint] {
+    lappend pins [lindex [[$path_end path] pins] 0]
+  }
+  set found {}
+  foreach pin $pins {
+    set cell [get_cells -of_objects $pin]
+    if {[llength $cell] != 1} {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $clock_pin] && ![string match ICG* [get_property $cell ref_name]]} {
+      dict set found [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  return [dict values $found]
+}
+
+if {$step eq "clock"} {
+  set saved [save_routing $block]
+  set before [placement_snapshot $block]
+  read_one_corner slow $::env(SDC_FUNC)
+  set_routing_layers -signal M2-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
+  set mean [mean_clock_arrival clk]
+  # The limit is 5% of the period; a step buffer with its wires adds about
+  # 20 ps at the slow corner.
+  set window [expr {0.05 * [get_property [get_clocks clk] period] - 12}]
+  set step_delay 20
+
+  # Groups by the local clock buffer that drives them.
+  set groups {}
+  foreach pin [port_register_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      continue
+    }
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    dict lappend groups [[$driver getInst] getName] $arrival
+  }
+  set shed 0
+  set added 0
+  set left {}
+  dict for {name arrivals} $groups {
+    set latest [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]
+    set earliest [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}]
+    if {$latest <= $window && $earliest >= -$window} {
+      continue
+    }
+    set local [$block findInst $name]
+    if {![string match clk_local* $name]} {
+      dict set left $name [format "%+.1f to %+.1f ps, not on a local buffer" $earliest $latest]
+      continue
+    }
+    set input [$local findITerm A]
+    if {$latest > $window} {
+      # Late: the local buffer moves up past as many step buffers as the
+      # miss needs, while the group's earliest stays inside the window.
+      set count [expr {int(ceil(($latest - $window) / $step_delay))}]
+      set count [expr {min($count, int(floor(($earliest + $window) / $step_delay)))}]
+      set net [$input getNet]
+      set steps {}
+      while {[llength $steps] < $count} {
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match clk_step* [$driver getName]]} {
+          break
+        }
+        lappend steps $driver
+        set net [[$driver findITerm A] getNet]
+      }
+      if {![llength $steps]} {
+        dict set left $name [format "%+.1f to %+.1f ps, no step buffer to shed" $earliest $latest]
+        continue
+      }
+      set pin [get_pins [$local getName]/A]
+      disconnect_pin [get_nets -of_objects $pin] $pin
+      connect_pin [get_nets [$net getName]] $pin
+      foreach buffer $steps {
+        set output [[$buffer findITerm Y] getNet]
+        delete_instance [get_cells [$buffer getName]]
+        delete_net [get_nets [$output getName]]
+      }
+      incr shed [llength $steps]
+      utl::report [format "hold: %s %+.1f to %+.1f ps, %d step buffers shed" $name $earliest $latest [llength $steps]]
+    } else {
+      set count [expr {int(ceil((-$window - $earliest) / $step_delay))}]
+      set count [expr {max(1, min($count, int(floor(($window - $latest) / $step_delay))))}]
+      for {set index 0} {$index < $count} {incr index} {
+        set pin [get_pins [$local getName]/A]
+        insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+          -buffer_cell BUFx2_ASAP7_75t_L -location [pin_xy $pin] -buffer_name clk_step_port -net_name clk_step_port_net
+      }
+      incr added $count
+      utl::report [format "hold: %s %+.1f to %+.1f ps, %d step buffers added" $name $earliest $latest $count]
+    }
+  }
+  # A late group without step buffers behind a clock gate (the snapshot
+  # input's head registers, 70 to 79 ps late in route_r5) takes the gate's
+  # clock one buffer further up the tree for each 18 ps, two at most.
+  set gates {}
+  dict for {name reason} $left {
+    if {![regexp {to \+([\d.]+) ps, no step} $reason -> latest]} {
+      continue
+    }
+    set net [[[$block findInst $name] findITerm A] getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+      set driver [[$net getFirstOutput] getInst]
+      set master [[$driver getMaster] getName]
+      if {[string match ICG* $master]} {
+        set excess [expr {$latest - $window}]
+        if {![dict exists $gates [$driver getName]] || [dict get $gates [$driver getName]] < $excess} {
+          dict set gates [$driver getName] $excess
+        }
+        dict unset left $name
+        break
+      }
+      if {![string match BUF* $master]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  set raised 0
+  dict for {name excess} $gates {
+    set levels [expr {min(2, int(ceil($excess / 18.0)))}]
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    set moved 0
+    while {$moved < $levels} {
+      set driver [[$net getFirstOutput] getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+      incr moved
+    }
+    if {$moved} {
+      set pin [get_pins $name/CLK]
+      disconnect_pin [get_nets -of_objects $pin] $pin
+      connect_pin [get_nets [$net getName]] $pin
+      incr raised
+    }
+    utl::report [format "hold: clock gate %s, port registers up to %+.1f ps over the window, %d levels up" $name $excess $moved]
+  }
+
+  utl::report [format "hold: registers' mean %.1f ps, %d port register groups, %d step buffers shed, %d added, %d clock gates raised" \
+                 $mean [dict size $groups] $shed $added $raised]
+  dict for {name reason} $left {
+    utl::report "hold: left $name ($reason)"
+  }
+  set arrivals {}
+  foreach pin [port_register_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend arrivals $arrival
+    }
+  }
+  utl::report [format "hold: port registers now %+.1f to %+.1f ps from the mean, changed nets without their new wires" \
+                 [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
+  legalize_and_keep $block $before $saved $build/hold_clock_placed.odb
+  exit 0
+}
+
+if {$step in {func shift}} {
+  read_one_corner fast [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $step]
+  report_worst_slack -min
+  report_tns -min
+  # Path ends are read out before any other query (see the ECO stage).
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay min -sort_by_slack \
+                      -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
+    lappend misses [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]]
+  }
+  set out [open $build/hold_misses_$step.txt w]
+  foreach miss $misses {
+    puts $out [format "%s %.2f" {*}$miss]
+  }
+  close $out
+  utl::report "hold: $step mode, [llength $misses] endpoints under $hold_margin ps at the fast corner"
+  exit 0
+}
+
+if {$step ne "repair"} {
+  utl::error FLW 50 "hold: unknown step $step"
+}
+
+# REPAIR
+# The wires are copied ahead of extraction, which rewrites them.
+set saved [save_routing $block]
+set before [placement_snapshot $block]
+read_one_corner slow $::env(SDC_FUNC)
+set_routing_layers -signal M2-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
+report_worst_slack -max
+set worst {}
+foreach mode {func shift} {
+  set file $build/hold_misses_$mode.txt
+  if {![file exists $file]} {
+    utl::error FLW 51 "hold: $file is missing"
+  }
+  set handle [open $file]
+  foreach line [split [string trim [read $handle]] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    if {![regexp {^(\S+) (-?[\d.]+)$} $line -> name slack]} {
+      utl::error FLW 52 "hold: unparsed line in $file: $line"
+    }
+    if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+      dict set worst $name $slack
+    }
+  }
+  close $handle
+}
+
+set inserted 0
+set skipped {}
+dict for {name slack} $worst {
+  set pattern [string map {[ \\[ ] \\]} $name]
+  set pin [get_pins -quiet $pattern]
+  if {![llength $pin]} {
+    if {![llength [get_ports -quiet $pattern]]} {
+      utl::error FLW 53 "hold: no pin or port $name"
+    }
+    dict set skipped $name "a port"
+    continue
+  }
+  set need [expr {$hold_margin - $slack}]
+  set choice [lindex $hold_cells end]
+  foreach entry $hold_cells {
+    if {[lindex $entry 1] >= $need} {
+      set choice $entry
+      break
+    }
+  }
+  lassign $choice cell delay
+  # A delay cell takes about twice as long at the slow corner.
+  set setup [get_property $pin slack_max]
+  if {![string is double -strict $setup] || $setup < 2 * $delay + 10} {
+    dict set skipped $name "setup slack $setup ps"
+    continue
+  }
+  insert_buffer -buffer_cell $cell -load_pins $pin -location [pin_xy $pin] \
+    -buffer_name hold_top -net_name hold_top_net
+  incr inserted
+}
+utl::report "hold: [dict size $worst] endpoints listed, $inserted delay cells, [dict size $skipped] left"
+dict for {name reason} $skipped {
+  utl::report "hold: left $name ($reason)"
+}
+
+legalize_and_keep $block $before $saved $build/hold_placed.odb
