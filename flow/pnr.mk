@@ -40,10 +40,6 @@ FF_LIB_FILES += $(foreach p,$(PARTITIONS),build/$(p)/$(p)_fast.lib)
 TT_LIB_FILES += $(foreach p,$(PARTITIONS),build/$(p)/$(p)_typical.lib)
 endif
 
-$(LIB_CACHE)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
-	@mkdir -p $(LIB_CACHE)
-	gunzip -c $< > $@.tmp && mv $@.tmp $@
-
 # FLOORPLAN SETTINGS
 # Every partition has the same die height, derived from both partitions'
 # areas after scan so that the strip comes out 6:1 (flow/strip.py).
