@@ -71,16 +71,27 @@ ci:
 	scripts/turnaround.sh
 	scripts/fourstate.sh
 
-# Partitions first, since the top reads their views and their own runs. The
-# command runs on every level before the own checks, and any failure fails
-# the target at the end.
+# Partitions first, since the top reads their views and their own runs, and
+# the base before revision B, which starts from the base's databases. A build
+# that fails stops the target, so no run judges an old database. The command
+# runs on both revisions of every level before the own checks, and any
+# failure fails the target at the end. The revision-B runs are named
+# LEVEL-revb, so their folders under build/signoff stay apart from the base's.
+# The recorded runs built the partitions at 4 threads and the top at 8, and
+# a stage's key holds its thread count.
 signoff:
 	for level in $(LEVELS); do \
-	  $(MAKE) final LEVEL=$$level || exit 1; \
+	  threads=4; test $$level != bre_top || threads=8; \
+	  $(MAKE) final LEVEL=$$level THREADS=$$threads PARTITION_THREADS=4 || exit 1; \
+	done
+	for level in $(LEVELS); do \
+	  threads=4; test $$level != bre_top || threads=8; \
+	  $(MAKE) revb_final LEVEL=$$level THREADS=$$threads PARTITION_THREADS=4 || exit 1; \
 	done
 	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
+	  signoff run signoff/revb/$$level.toml -j $(THREADS) || status=1; \
 	done; \
 	$(MAKE) own_checks || status=1; \
 	exit $$status
