@@ -2,33 +2,33 @@ name,figure,value
 bre_search,bench_snapshot_cycles,529
 bre_search,bench_steady_end_ns,31984.7
 bre_search,bench_steady_start_ns,4049.2
-bre_search,cell_area_um2,3691.15
+bre_search,cell_area_um2,3690.85
 bre_search,core_area_um2,18934.9
 bre_search,die_area_um2,20039.7
 bre_search,excepted_endpoints,0
 bre_search,exceptions,1
-bre_search,hold_slack_ns,0.009029
+bre_search,hold_slack_ns,0.010989
 bre_search,period_ns,0.943
-bre_search,power_mw,16.5919
-bre_search,setup_slack_ns,0.031647
+bre_search,power_mw,16.5894
+bre_search,setup_slack_ns,0.020302
 bre_search,synth_cells,14542
 bre_search,timed_endpoints,18782
-bre_search,wire_length_um,204889
+bre_search,wire_length_um,204922
 bre_slice,bench_snapshot_cycles,529
 bre_slice,bench_steady_end_ns,31984.7
 bre_slice,bench_steady_start_ns,4049.2
-bre_slice,cell_area_um2,3081.24
+bre_slice,cell_area_um2,3038.14
 bre_slice,core_area_um2,17020.1
 bre_slice,die_area_um2,18057.7
 bre_slice,excepted_endpoints,0
 bre_slice,exceptions,1
-bre_slice,hold_slack_ns,0.014502
+bre_slice,hold_slack_ns,0.014558
 bre_slice,period_ns,0.943
-bre_slice,power_mw,23.0292
-bre_slice,setup_slack_ns,0.022152
+bre_slice,power_mw,23.0099
+bre_slice,setup_slack_ns,0.016766
 bre_slice,synth_cells,17076
 bre_slice,timed_endpoints,9852
-bre_slice,wire_length_um,190857
+bre_slice,wire_length_um,189560
 bre_top,bench_snapshot_cycles,529
 bre_top,bench_steady_end_ns,31983.7
 bre_top,bench_steady_start_ns,4048.3
