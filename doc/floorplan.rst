@@ -342,10 +342,12 @@ the tree builder builds the branches below, and the top's sinks are then
 balanced like a partition's. Each partition's clock pin starts on the tap
 beside it. Its registers are clocked at the pin plus the insertion delay of
 its timing view, 334 ps for the slice and 393 ps for the search at the slow
-corner, which put the search's registers 142 ps after the top's mean on its
+corner, which put the search's registers 138 ps after the top's mean on its
 tap (``route_r6``). A pin that comes late moves up its chain of pads and
-trunk buffers to the net that leaves its registers nearest the top's mean,
-and one that comes early takes pad buffers in front of it.
+trunk buffers one net at a time, measured at the pin after each move, and
+one that comes early takes pad buffers in front of it. Moved in one step by
+the arrival at each driver's output, slice 1 came out 100 ps late, because
+the wire from a pad to a partition's clock pin (22 fF) takes 50 to 90 ps.
 
 The routed top needs one more step. On the routed extraction of
 ``route_r5`` the snapshot input's registers came 48 to 91 ps after the

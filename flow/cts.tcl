@@ -664,61 +664,41 @@ proc top_register_pins {} {
 }
 # With views that carry their wires (route_r6) the partitions' insertion
 # delays are 334 ps (slice) and 393 ps (search) at the slow corner, so on the
-# taps the search's registers came 142 ps after the top's mean. A late pin
-# moves up its chain of pads and trunk buffers to the net that leaves it
-# nearest the mean; pads then take up what is left early.
-proc driver_chain {pin} {
-  set nets {}
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      break
-    }
-    lappend nets [list $net [get_pins [$inst getName]/Y]]
-    if {[$inst getName] eq "clk_root"} {
-      break
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return $nets
-}
+# taps the search's registers came 138 ps after the top's mean. A late pin
+# moves up its chain of pads and trunk buffers one net a round, measured at
+# the pin: moved in one step by the arrival at each driver's output, slice 1
+# came out 100 ps late, since the wire from a pad to a partition's pin
+# (22 fF) took 50 to 90 ps. Pads then take up what is left early.
 if {$level eq "bre_top"} {
   set partition_cells [get_cells -filter "ref_name =~ bre_*"]
-  estimate_parasitics -placement
-  set mean [mean_arrival [top_register_pins]]
-  set moves {}
-  foreach cell $partition_cells {
-    set pin [get_pins [get_full_name $cell]/clk]
-    set insertion [view_insertion [get_property $cell ref_name]]
-    set offset [expr {[get_property $pin arrival_max_rise] + $insertion - $mean}]
-    if {$offset <= 13} {
-      continue
-    }
-    set best {}
-    set best_offset $offset
-    foreach entry [driver_chain $pin] {
-      lassign $entry net driver_pin
-      set candidate [expr {[get_property $driver_pin arrival_max_rise] + $insertion - $mean}]
-      if {abs($candidate) < abs($best_offset)} {
-        set best $net
-        set best_offset $candidate
+  for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    set mean [mean_arrival [top_register_pins]]
+    set moved 0
+    foreach cell $partition_cells {
+      set pin [get_pins [get_full_name $cell]/clk]
+      set offset [expr {[get_property $pin arrival_max_rise] + [view_insertion [get_property $cell ref_name]] - $mean}]
+      if {$offset <= 13} {
+        continue
       }
+      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [get_nets [[[$inst findITerm A] getNet] getName]]
+      disconnect_pin [get_nets -of_objects $pin] $pin
+      connect_pin $net $pin
+      incr moved
+      utl::report [format "cts: round %d, %s registers %+.1f ps from the top's mean %.1f ps, clock pin moved up to %s" \
+        $round [get_full_name $cell] $offset $mean [get_full_name $net]]
     }
-    if {[llength $best]} {
-      lappend moves [list $pin $best]
-      utl::report [format "cts: %s registers %+.1f ps from the top's mean, clock pin moved up to %s (%+.1f ps)" \
-        [get_full_name $cell] $offset [$best getName] $best_offset]
+    if {!$moved} {
+      break
     }
-  }
-  foreach move $moves {
-    lassign $move pin net
-    disconnect_pin [get_nets -of_objects $pin] $pin
-    connect_pin [get_nets [$net getName]] $pin
   }
   for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics -placement
