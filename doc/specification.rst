@@ -621,6 +621,42 @@ an ECO on the base's routed database.
      - ``bre_slice_output.sv``
      - none added; ``part_re`` and ``part_im`` load the rounded value
 
+Each ECO keeps the base's outline, pins and pin order, ports, SRAMs, power
+grid, clock tree and the placement of every base cell, except the cells it
+removes, which the revision's sign-off configuration lists under
+``[frozen]``. New flops hang on existing clock leaves and join existing scan
+chains. The counts below were measured by the ECO scripts against the base
+databases of run ``route_r6`` (limit 300 cells added, removed, moved or
+resized per partition and 100 at the top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - added
+     - removed
+     - moved or resized
+     - rewired in place
+     - counted
+   * - ``bre_slice``
+     - 128
+     - 23
+     - 0
+     - 25
+     - 151
+   * - ``bre_search``
+     - 227 (7 flops)
+     - 7
+     - 2
+     - 207
+     - 236
+   * - ``bre_top``
+     - not yet built
+     -
+     -
+     -
+     -
+
 Peak rule
 ~~~~~~~~~
 

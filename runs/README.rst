@@ -272,6 +272,36 @@ at FF). Overflow is the total of global routing with a layer adjustment of
      - see record
      - see record
      - `route_r5.rst`
+   * - ``route_r6``
+     - ``bre_slice``
+     - clean rebuild; routed, ECO, touchup, GDS, views with wires; SIGNOFF PASS
+     - +16.8
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 8,656
+     - `route_r6.rst`
+   * - ``route_r6``
+     - ``bre_search``
+     - clean rebuild; routed, ECO, touchup, GDS, views with wires; SIGNOFF PASS
+     - +20.3
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 9,309
+     - `route_r6.rst`
+   * - ``route_r6``
+     - ``bre_top``
+     - partition pins moved up the trunk; routing at hand-in
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - not reached
+     - `route_r6.rst`
 
 Partition areas include their four SRAMs (5,618 um2), and the top's includes
 its five partitions as blocks (91,408 um2).

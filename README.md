@@ -7,24 +7,24 @@ block is a 6:1 strip in ASAP7 at 1.06 GHz with three levels: four antenna-group
 slices (`bre_slice`), one beam-search partition (`bre_search`) and the top
 (`bre_top`), with 20 single-port SRAMs in all.
 
-![Routed top](runs/route_r5/final_bre_top.png)
+![Routed search](runs/route_r6/final_bre_search.png)
 
-*The routed top of run `route_r5`: the west region, the five partitions
-(slice 0, slice 1, search, slice 2, slice 3) with the channels between them,
-and the east region, with the top's wires on M6 and M7 over the partitions
-(picture by `flow/finish.tcl`).*
+*The routed search partition of run `route_r6`, with its four SRAMs
+(picture by `flow/finish.tcl`). The last routed top is that of run
+`route_r5` (`runs/route_r5/final_bre_top.png`).*
 
 ## Status
 
-Figures are from run `route_r5` (see `runs/route_r5.rst`). Both partitions
-are signed off: `SIGNOFF PASS bre_slice: 27 passed` and `SIGNOFF PASS
-bre_search: 27 passed`, built in a worktree checkout of commit `c8e452f`
-(flow with the search's port register balance and the touchup stage) and
-recorded with `--record`; the lock comparison was not applicable in that
-checkout. The top of `route_r5` (commit `9e42406`, built on the partitions
-before those two changes) is not signed off: `SIGNOFF FAIL bre_top` with
-slack, electrical, clocks, levels and record open. Figures that touch the
-SRAM rest on its typical-only view and are estimates.
+Partition figures are from run `route_r6` (see `runs/route_r6.rst`), a clean
+rebuild on the flow of commit `d5371fb`, recorded with `--record` in commit
+`7d5f8e1`: `SIGNOFF PASS bre_slice: 28 passed` and `SIGNOFF PASS
+bre_search: 28 passed`. The top of `route_r6` was still in detailed routing
+when this commit was made, so the top's figures are still those of run
+`route_r5` (commit `9e42406`), which ended `SIGNOFF FAIL bre_top` with slack,
+electrical, clocks, levels and record open. The timing views before
+`route_r6` carried no wire parasitics, so every top figure up to `route_r5`
+was balanced against partition insertion delays about 100 ps short. Figures
+that touch the SRAM rest on its typical-only view and are estimates.
 
 RTL was frozen at commit `caa1a64`; commit `f43d916` changed the top after
 the freeze for the reasons that run `route_r3` gave (beat relays, one
@@ -33,16 +33,16 @@ specification, RTL freeze).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock 943 ps at SS | setup slack >= 0 | slice +22.2 ps, search +31.6 ps; top -210.0 ps (36 endpoints, open) | `route_r5` |
-| hold, every corner | slack >= 0 | slice +14.5 ps, search +9.0 ps; top -51.7 ps in shift at FF (open) | `route_r5` |
+| core clock 943 ps at SS | setup slack >= 0 | slice +16.8 ps, search +20.3 ps (`route_r6`); top -210.0 ps (36 endpoints, open, `route_r5`) | `route_r6`, `route_r5` |
+| hold, every corner | slack >= 0 | slice +14.6 ps, search +11.0 ps (`route_r6`); top -51.7 ps in shift at FF (open, `route_r5`) | `route_r6`, `route_r5` |
 | snapshot period | at most 530 cycles | 529 cycles | bench `test=workload` |
 | coarse-to-zoom turnaround | at most 18 cycles | 15 | `make turnaround` |
-| partition die | slice 18,250 um2, search 20,350 um2 | 18,058 um2 and 20,040 um2 | `route_r5` |
+| partition die | slice 18,250 um2, search 20,350 um2 | 18,058 um2 and 20,040 um2 | `route_r6` |
 | strip outline | 6:1 (5.9 to 6.1), 105,600 um2 | 799.632 x 131.760 um (105,360 um2, 6.07:1) | `route_r5` |
 | routing, DRC, LVS | no violations | clean at all three levels | `route_r5` |
 | electrical | slew 320 ps, capacitance, fanout | both partitions pass; top 70 pins over (worst 502.4 ps, open) | `route_r5` |
 | static IR drop | 1% in a partition, 2% at the top | all three levels pass | `route_r5` |
-| clock spread at port registers | 5% of the period (47.15 ps) | slice 34.8 ps, search 35.8 ps; top 96.5 ps (open) | `route_r5` |
+| clock spread at port registers | 5% of the period (47.15 ps) | slice 30.8 ps, search 35.2 ps (`route_r6`); top 96.5 ps (open, `route_r5`) | `route_r6`, `route_r5` |
 | power (workload, TT) | | slice 23.0 mW, search 16.6 mW, top 127.2 mW | `route_r5` |
 | scan chains | 8 per level, each shifting end to end | all pass on `route_r5`'s netlists | `make scan_shift` |
 | flat timing | setup and hold >= 0 across the hierarchy | setup -278.9 ps at SS, hold -51.8 ps at FF into `u_slice2` (open) | `route_r5` |
@@ -113,14 +113,20 @@ as signed off.
 make ci                              # the test command (.ci/run calls it)
 make final LEVEL=bre_slice THREADS=4 # one level to GDS and timing views (bre_slice, bre_search, bre_top)
 make final LEVEL=bre_top THREADS=8 PARTITION_THREADS=4  # the top, on partitions built at 4 threads
-make signoff THREADS=4               # every level to GDS, the sign-off command, then the own checks
+make signoff THREADS=4               # both revisions of every level to GDS, the sign-off command, then the own checks
 make own_checks                      # turnaround, four-state, scan shift, flat timing and targets
 make handoff                         # views of every built level and revision under build/handoff
 make revb_rtl                        # revision B's RTL and benches: rtl/ with the ECO patches, under build/revb
+make revb_final LEVEL=bre_search     # revision B of a level on the base's routed database (base built first)
 ```
+
+Two makes of revision B side by side both rewrite `build/revb/rtl`: run
+`make revb_rtl` first, or build the levels one after another.
 
 `build/` holds every checkpoint. Stages rerun when the content of their
 inputs changes. `THREADS` (default 4) is part of each stage's key, because
 runs repeat exactly only at a fixed thread count. Runs `place_r1` used
 `THREADS=8`, `route_r1`, `place_r2` and `route_r2` `THREADS=6`, and
-`route_r3` and `route_r4` `THREADS=4` for the partitions and 8 for the top.
+`route_r3` to `route_r6` `THREADS=4` for the partitions and 8 for the top.
+In `route_r6` a rebuilt partition tree stage did not reproduce its first
+database at the same thread count (see `runs/route_r6.rst`).
