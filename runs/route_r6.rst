@@ -209,3 +209,40 @@ revision-B row until a run with ``--record``, and, in the search, ``frozen``:
 The touchup stage had sized a driver beside the buffer ``place1622`` and the
 legalizer moved it 54 nm. It is listed under ``[frozen]`` ``except`` with
 that reason.
+
+The second runs, with ``--record``, signed off both revisions:
+
+    SIGNOFF PASS bre_slice-revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS bre_search-revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice base
+     - slice revision B
+     - search base
+     - search revision B
+   * - setup slack at SS (ps)
+     - +16.8
+     - +16.6
+     - +20.3
+     - +20.1
+   * - hold slack (ps)
+     - +14.6
+     - +14.6
+     - +11.0
+     - +11.0
+   * - cell area without SRAMs (um2)
+     - 3,038.1
+     - 3,050.4
+     - 3,690.9
+     - 3,715.3
+   * - power, workload at TT (mW)
+     - 23.0
+     - 23.0
+     - 16.6
+     - 16.6
+
+The top's revision B (``make revb_final LEVEL=bre_top``) needs the base top
+and has not been built.

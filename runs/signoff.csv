@@ -14,6 +14,21 @@ bre_search,setup_slack_ns,0.020302
 bre_search,synth_cells,14542
 bre_search,timed_endpoints,18782
 bre_search,wire_length_um,204922
+bre_search-revb,bench_snapshot_cycles,529
+bre_search-revb,bench_steady_end_ns,31984.7
+bre_search-revb,bench_steady_start_ns,4049.2
+bre_search-revb,cell_area_um2,3715.35
+bre_search-revb,core_area_um2,18934.9
+bre_search-revb,die_area_um2,20039.7
+bre_search-revb,excepted_endpoints,0
+bre_search-revb,exceptions,1
+bre_search-revb,hold_slack_ns,0.010967
+bre_search-revb,period_ns,0.943
+bre_search-revb,power_mw,16.6132
+bre_search-revb,setup_slack_ns,0.02009
+bre_search-revb,synth_cells,14684
+bre_search-revb,timed_endpoints,19322
+bre_search-revb,wire_length_um,207861
 bre_slice,bench_snapshot_cycles,529
 bre_slice,bench_steady_end_ns,31984.7
 bre_slice,bench_steady_start_ns,4049.2
@@ -29,6 +44,21 @@ bre_slice,setup_slack_ns,0.016766
 bre_slice,synth_cells,17076
 bre_slice,timed_endpoints,9852
 bre_slice,wire_length_um,189560
+bre_slice-revb,bench_snapshot_cycles,529
+bre_slice-revb,bench_steady_end_ns,31984.7
+bre_slice-revb,bench_steady_start_ns,4049.2
+bre_slice-revb,cell_area_um2,3050.44
+bre_slice-revb,core_area_um2,17020.1
+bre_slice-revb,die_area_um2,18057.7
+bre_slice-revb,excepted_endpoints,0
+bre_slice-revb,exceptions,1
+bre_slice-revb,hold_slack_ns,0.014558
+bre_slice-revb,period_ns,0.943
+bre_slice-revb,power_mw,23.0372
+bre_slice-revb,setup_slack_ns,0.016554
+bre_slice-revb,synth_cells,17200
+bre_slice-revb,timed_endpoints,9852
+bre_slice-revb,wire_length_um,190700
 bre_top,bench_snapshot_cycles,529
 bre_top,bench_steady_end_ns,31983.7
 bre_top,bench_steady_start_ns,4048.3

@@ -46,7 +46,8 @@ specification, RTL freeze).
 | power (workload, TT) | | slice 23.0 mW, search 16.6 mW, top 127.2 mW | `route_r5` |
 | scan chains | 8 per level, each shifting end to end | all pass on `route_r5`'s netlists | `make scan_shift` |
 | flat timing | setup and hold >= 0 across the hierarchy | setup -278.9 ps at SS, hold -51.8 ps at FF into `u_slice2` (open) | `route_r5` |
-| ECO cells (revision B) | 300 per partition, 100 at the top | slice 128, search 226 (on `route_r5`'s base databases) | `route_r5` |
+| ECO cells (revision B) | 300 per partition, 100 at the top | slice 151, search 236 (added, removed, moved or resized); top not built | `route_r6` |
+| revision B sign-off | SIGNOFF PASS | slice and search pass (setup +16.6 and +20.1 ps, hold +14.6 and +11.0 ps); top not built | `route_r6` |
 
 Closed:
 
@@ -59,12 +60,16 @@ Closed:
 - Flow stages from synthesis to GDS and timing views, one script each with
   content-keyed checkpoints. The strip's height is derived from the
   partitions' areas at every build.
-- `bre_slice` and `bre_search` signed off (`route_r5`). The search's port
-  registers are balanced on global routes, and a touchup stage closes the
-  last setup and slew misses without rerouting unchanged nets.
+- `bre_slice` and `bre_search` signed off on a clean rebuild (`route_r6`),
+  with timing views that carry their wires. The search's port registers are
+  balanced on global routes, and a touchup stage closes the last setup and
+  slew misses without rerouting unchanged nets.
+- Revision B of both partitions signed off (`SIGNOFF PASS bre_slice-revb`
+  and `bre_search-revb`, `route_r6`, recorded).
 - The top's equivalence, RTL check and static IR drop pass (`route_r5`).
 - Revision B of both partitions as ECO scripts on the routed databases
-  (`make revb_final`), with equivalence and frozen checks passing.
+  (`make revb_final`). The top's revision B is scripted (`make revb_final
+  LEVEL=bre_top`, `signoff/revb/bre_top.toml`) but has only been dry-run.
 - Both ECOs as RTL patches in `eco/` with the model's options and
   revision-B cases: design, bench and mutants pass at every level on
   revision B; the peak rule is a bit-serial compare (+142 cells, +7 flops in
@@ -76,16 +81,21 @@ Closed:
 
 Open (figures on `signoff/pending`):
 
-- `bre_top`: setup -210.0 ps on the snapshot inputs, 70 slew pins and the
-  west region's port register spread (96.5 ps), all after the ECO stage's
-  full rerouting of the crowded west region; hold on the AXI4-Lite port
-  paths; the top is not yet rebuilt on the signed-off partitions or through
-  the touchup stage; its figures are not recorded.
+- `bre_top`: the top of `route_r6`, built on the signed-off partitions with
+  the new tree, ECO, hold and touchup stages, was in detailed routing at
+  hand-in, so none of those stages has run on a full top. Its tree stage
+  needed 4,162 hold buffers, because the port registers' step buffers are
+  balanced at SS only. The last finished top (`route_r5`) failed setup
+  (-210.0 ps), slew (70 pins), port register spread (96.5 ps) and hold on
+  the AXI4-Lite port paths; its figures are not recorded.
+- The partitions' tree stage did not reproduce its database when rerun at
+  the same thread count, so a clean build of this commit rebuilds the
+  partitions from the tree stage on, and those databases are not the
+  signed-off ones.
 - Flat timing across the hierarchy (hold into the partitions' inputs) and
   `make targets` on `route_r5`.
-- Revision B on the signed-off partitions, its full sign-off, the top's
-  revision B, `make signoff` for both revisions, the hand-off views of the
-  top and release 1.0.
+- The top's revision B and its sign-off, one `make signoff` of both
+  revisions, the hand-off views of the top and release 1.0.
 
 ## Layout of the repository
 
