@@ -172,7 +172,8 @@ leave them later than the mean, which every input path then pays for with
 hold buffers. The repair adds about 4,150 cells,
 and the routing stage's legalization then costs 14% of the wire length. This
 was read from the logs only; the density of the west region after each step
-was not measured in this run. The top was still in detailed routing at
+was not measured in this run. The top was still in its routing stage (the
+second global route after repair, over 45 minutes without output) at
 hand-in, so the ECO stage that keeps wires and the hold stage have not run
 on a full build. No top figure of this run is signed off.
 

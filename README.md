@@ -18,7 +18,7 @@ slices (`bre_slice`), one beam-search partition (`bre_search`) and the top
 Partition figures are from run `route_r6` (see `runs/route_r6.rst`), a clean
 rebuild on the flow of commit `d5371fb`, recorded with `--record` in commit
 `7d5f8e1`: `SIGNOFF PASS bre_slice: 28 passed` and `SIGNOFF PASS
-bre_search: 28 passed`. The top of `route_r6` was still in detailed routing
+bre_search: 28 passed`. The top of `route_r6` was still in its routing stage
 when this commit was made, so the top's figures are still those of run
 `route_r5` (commit `9e42406`), which ended `SIGNOFF FAIL bre_top` with slack,
 electrical, clocks, levels and record open. The timing views before
@@ -82,7 +82,7 @@ Closed:
 Open (figures on `signoff/pending`):
 
 - `bre_top`: the top of `route_r6`, built on the signed-off partitions with
-  the new tree, ECO, hold and touchup stages, was in detailed routing at
+  the new tree, ECO, hold and touchup stages, was in its routing stage at
   hand-in, so none of those stages has run on a full top. Its tree stage
   needed 4,162 hold buffers, because the port registers' step buffers are
   balanced at SS only. The last finished top (`route_r5`) failed setup
