@@ -294,11 +294,11 @@ at FF). Overflow is the total of global routing with a layer adjustment of
      - `route_r6.rst`
    * - ``route_r6``
      - ``bre_top``
-     - partition pins moved up the trunk; routing at hand-in
+     - partition pins moved up the trunk; global routing after repair congested in the west region (GRT-0116)
+     - -203.1 (global routes, before repair)
      - not reached
      - not reached
-     - not reached
-     - 0
+     - 0, then 1,483 congested cells after repair
      - not reached
      - not reached
      - `route_r6.rst`

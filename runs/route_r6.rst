@@ -172,10 +172,21 @@ leave them later than the mean, which every input path then pays for with
 hold buffers. The repair adds about 4,150 cells,
 and the routing stage's legalization then costs 14% of the wire length. This
 was read from the logs only; the density of the west region after each step
-was not measured in this run. The top was still in its routing stage (the
-second global route after repair, over 45 minutes without output) at
-hand-in, so the ECO stage that keeps wires and the hold stage have not run
-on a full build. No top figure of this run is signed off.
+was not measured in this run. The second global route, after repair, ran
+about 50 minutes and stopped:
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Its congestion report lists 1,483 congested cells of the routing grid, every
+one of them between x = 0 and 31 um, in the west region where the 512
+snapshot inputs enter and the skid registers sit (horizontal congestion on
+the beat bus and on the repair's nets). The first global route, before the
+hold buffers of the routing stage and its legalization, had no overflow.
+The top of this run therefore has no routed database, and the ECO stage
+that keeps wires and the hold stage have not run on a full build. No top
+figure of this run is signed off. The step buffers' SS-only balance and the
+hold buffers it costs in the west region are the cause to fix next, at the
+tree stage, before routing again.
 
 Revision B
 ----------

@@ -18,8 +18,8 @@ slices (`bre_slice`), one beam-search partition (`bre_search`) and the top
 Partition figures are from run `route_r6` (see `runs/route_r6.rst`), a clean
 rebuild on the flow of commit `d5371fb`, recorded with `--record` in commit
 `7d5f8e1`: `SIGNOFF PASS bre_slice: 28 passed` and `SIGNOFF PASS
-bre_search: 28 passed`. The top of `route_r6` was still in its routing stage
-when this commit was made, so the top's figures are still those of run
+bre_search: 28 passed`. The top of `route_r6` stopped in its routing stage (the
+second global route ended congested in the west region), so the top's figures are still those of run
 `route_r5` (commit `9e42406`), which ended `SIGNOFF FAIL bre_top` with slack,
 electrical, clocks, levels and record open. The timing views before
 `route_r6` carried no wire parasitics, so every top figure up to `route_r5`
@@ -82,8 +82,9 @@ Closed:
 Open (figures on `signoff/pending`):
 
 - `bre_top`: the top of `route_r6`, built on the signed-off partitions with
-  the new tree, ECO, hold and touchup stages, was in its routing stage at
-  hand-in, so none of those stages has run on a full top. Its tree stage
+  the new tree, ECO, hold and touchup stages, stopped in its routing stage:
+  after repair, the second global route ended congested (GRT-0116) in the
+  west 31 um, so none of the later stages has run on a full top. Its tree stage
   needed 4,162 hold buffers, because the port registers' step buffers are
   balanced at SS only. The last finished top (`route_r5`) failed setup
   (-210.0 ps), slew (70 pins), port register spread (96.5 ps) and hold on
