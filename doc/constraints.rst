@@ -67,13 +67,18 @@ such a session OpenSTA gives the divided ``axil_clk`` the slow corner's
 latency up to its divider at the fast corner too, which showed hold misses
 of up to 243 ps between ``clk`` and ``axil_clk`` in a trial of the top's tree
 that a session with the fast corner alone does not have. Those sessions
-therefore add ``set_false_path -hold`` between the registers of the two
-clocks, in both directions, before hold repair. Paths from the ports to
-``axil_clk`` registers stay in (run ``route_r3`` ended with ``scan_in[0]`` to
-``u_axil_regs.bvalid_q/SI`` 82 ps short at sign-off); against the mixed
-latency they only get more delay than they need. The exception is the
-flow's, for that one purpose, and is not in the SDC: sign-off and the flat
-timing check read the SDC as committed, one corner at a time.
+therefore add ``set_false_path -hold`` from ``axil_clk`` to ``clk`` and
+on every path into ``axil_clk``'s registers, from the ports too, before
+hold repair. Against the mixed latency those paths only get more delay than
+they need: ``scan_in[0]`` to ``u_axil_regs.bvalid_q/SI`` read -295 ps in a
+trial of ``route_r7``, and the routing stage's hold repair spent over ten
+minutes on it. The top's hold stage (``flow/hold.tcl``) repairs them in
+sessions of one corner and one mode each, as sign-off times them: its
+clock step sets the port registers' clocks on the routed extraction ahead
+of the ECO stage, and its repair runs after the touchup stage, on the
+database that finish takes. The exceptions are the flow's, for that one
+purpose, and are not in the SDC: sign-off and the flat timing check read
+the SDC as committed, one corner at a time.
 
 
 Top ports
@@ -129,11 +134,13 @@ that path to 943 ps with ``set_max_delay -ignore_clock_latency`` and removes
 its hold check. A pin edge therefore reaches the synchronizer within one
 cycle, and the minimum reset length of 5 cycles still holds there. In
 ``shift`` the synchronizers are bypassed, and the tester drives both pins
-like any other input. The flow's repair sessions read the ``func`` SDC with
-``::repair_reset_hold`` set, which times both pins for hold as ``shift``
-does (0 ps from the mean clock arrival), since the flow reads no shift
-constraints: in ``route_r3`` ``rst_n`` to ``u_rst_sync_core.meta_q`` missed
-hold by 101 ps in ``shift``.
+like any other input. The tree stage's repair session and the partitions'
+functional ECO read the ``func`` SDC with ``::repair_reset_hold`` set, which
+times both pins for hold as ``shift`` does (0 ps from the mean clock
+arrival): in ``route_r3`` ``rst_n`` to ``u_rst_sync_core.meta_q`` missed
+hold by 101 ps in ``shift``. The top's routing, ECO and touchup sessions
+leave it out, since their repair stalled on those pins against the mixed
+latency (``route_r7``), and the top's hold stage reads ``shift`` itself.
 
 
 Partition ports

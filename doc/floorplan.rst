@@ -354,12 +354,17 @@ The routed top needs one more step. On the routed extraction of
 registers' mean, where the estimates of placement and global routing had
 read them within the window: their step buffers stand up to 20 um apart in
 the crowded west region, and the head registers' clock gate feeds four
-levels of tree. The top's hold stage therefore reads the slow corner on the
-ECO stage's extraction, and each group of port registers on a local buffer
+levels of tree. The clock step of the top's hold stage therefore reads the
+slow corner on the routing stage's extraction, ahead of the ECO stage, and
+each group of port registers on a local buffer
 that is late sheds step buffers ahead of it (one per 20 ps), while a late
 group behind a clock gate takes the gate's clock up to two buffers further
 up the tree. On ``route_r5``'s database this brought the port registers from
 up to +91 ps to between -24 and +34 ps of the mean before rerouting.
+Run after the ECO stage (``route_r7``), the step took the snapshot
+registers 50 to 88 ps earlier after the ECO stage had put in delay cells
+against their late clock, which then cost 12.2 ps of setup; it now runs
+before.
 
 Taps and rows
 -------------

@@ -79,10 +79,11 @@ revb_top_views:
 
 
 # START
-# The clock tree is frozen, so the hold stage's clock step is left out and
-# the base's routed top, with its M5 obstructions laid again, stands in for
-# that step's database.
-$(REVB_BUILD)/hold_clock.odb: revb_top_views FORCE
+# The clock tree is frozen, so the hold stage's clock step and the ECO stage
+# are left out: the base's routed top, with its M5 obstructions laid again,
+# is touched up on the revision-B views and then goes through the hold
+# stage's other steps, as the base does after its touchup.
+$(REVB_BUILD)/start.odb: revb_top_views FORCE
 	mkdir -p $(REVB_BUILD)/logs
 	for level in $(PARTITIONS); do \
 	  cmp -s build/$$level/$$level.top.lef build/revb/$$level/$$level.top.lef || \
@@ -93,6 +94,8 @@ $(REVB_BUILD)/hold_clock.odb: revb_top_views FORCE
 	  sh -c 'REVB_TOP_STEP=start ECO_BASE_DB=$(BASE_DATABASE) \
 	    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(REVB_BUILD)/logs/revb_top.tcl \
 	    > $(REVB_BUILD)/logs/revb_start.log 2>&1 || { tail -n 20 $(REVB_BUILD)/logs/revb_start.log; exit 1; }'
+REVB_TOUCHUP_INPUT := start.odb
+$(REVB_BUILD)/touchup.odb: export TOUCHUP_INPUT := start.odb
 
 # HOLD
 # The revision-B views can differ from the base's at the ports (the search's
@@ -101,26 +104,15 @@ $(REVB_BUILD)/hold_clock.odb: revb_top_views FORCE
 # sessions per mode and repaired with delay cells as in the base. Every
 # endpoint under the stage's 10 ps margin gets a cell, which counts against
 # the limit.
-$(REVB_BUILD)/hold.odb: $(REVB_BUILD)/hold_clock.odb $(call corner_libs,SS) $(call corner_libs,FF) FORCE
-	$(STAGE) $(REVB_BUILD)/hold.key $@ "$(SETTINGS)" flow/hold.tcl eco/eco_route.tcl $< flow/corners.tcl flow/kept_routing.tcl flow/groups.tcl $(SDC_INPUTS) $(REVB_TOP_VIEWS) -- \
-	  sh -c 'cp flow/hold.tcl $(REVB_BUILD)/logs/hold.tcl && cp eco/eco_route.tcl $(REVB_BUILD)/logs/hold_route.tcl && \
-	    rm -f $(REVB_BUILD)/hold_misses_*.txt $(REVB_BUILD)/hold_unrouted.txt && \
-	    step() { \
-	      HOLD_STEP=$$1 $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(REVB_BUILD)/logs/hold.tcl \
-	        > $(REVB_BUILD)/logs/hold_$$1.log 2>&1 || { tail -n 20 $(REVB_BUILD)/logs/hold_$$1.log; exit 1; }; \
-	    }; \
-	    step func && step shift && step repair && \
-	    for attempt in 1 2 3; do \
-	      ROUTE_NAME=hold $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(REVB_BUILD)/logs/hold_route.tcl \
-	        > $(REVB_BUILD)/logs/hold_route_$$attempt.log 2>&1; status=$$?; \
-	      test $$status -eq 3 || break; \
-	    done; \
-	    test $$status -eq 0 || { tail -n 20 $(REVB_BUILD)/logs/hold_route_$$attempt.log; exit 1; }'
+$(REVB_BUILD)/hold.odb: $(REVB_BUILD)/touchup.odb $(call corner_libs,SS) $(call corner_libs,FF) FORCE
+	$(STAGE) $(REVB_BUILD)/hold.key $@ "$(SETTINGS)" $(HOLD_STAGE_INPUTS) $< $(REVB_TOP_VIEWS) -- \
+	  sh -c 'rm -f $(REVB_BUILD)/hold_misses_*.txt && \
+	    $(call hold_sessions,$(REVB_BUILD),touchup.odb,step func && step shift && step repair && route hold)'
 
 # CELL COUNT
-# Hold repair and touchup together must stay within the top's ECO limit,
+# Touchup and hold repair together must stay within the top's ECO limit,
 # which finish waits for.
-$(REVB_BUILD)/eco_cells.rpt: $(REVB_BUILD)/touchup.odb FORCE
+$(REVB_BUILD)/eco_cells.rpt: $(REVB_BUILD)/hold.odb FORCE
 	cp eco/revb_top.tcl $(REVB_BUILD)/logs/revb_top.tcl
 	$(STAGE) $(REVB_BUILD)/eco_cells.key $@ "$(SETTINGS) $(ECO_CELL_LIMIT_$(LEVEL))" eco/revb_top.tcl $< $(BASE_DATABASE) -- \
 	  sh -c 'REVB_TOP_STEP=count ECO_BASE_DB=$(BASE_DATABASE) ECO_CELL_LIMIT=$(ECO_CELL_LIMIT_$(LEVEL)) \
@@ -133,11 +125,13 @@ revb_final: revb_synth
 endif
 
 # FINISH, GDS AND VIEWS
-# REVB_TOP_VIEWS and PARTITION_GDS are empty in a partition.
-$(REVB_BUILD)/touchup.odb: $(REVB_BUILD)/$(TOUCHUP_INPUT) FORCE
+# REVB_TOP_VIEWS and PARTITION_GDS are empty in a partition, which touches
+# up its ECO stage's database.
+REVB_TOUCHUP_INPUT ?= eco.odb
+$(REVB_BUILD)/touchup.odb: $(REVB_BUILD)/$(REVB_TOUCHUP_INPUT) FORCE
 	$(call run_stage,touchup,$@,$< flow/corners.tcl flow/kept_routing.tcl flow/groups.tcl $(SDC_INPUTS) $(REVB_TOP_VIEWS))
 
-$(REVB_BUILD)/final.odb: $(REVB_BUILD)/touchup.odb FORCE
+$(REVB_BUILD)/final.odb: $(REVB_BUILD)/$(FINISH_INPUT) FORCE
 	$(call run_stage,finish,$@,$< flow/corners.tcl $(SDC_INPUTS) $(REVB_TOP_VIEWS))
 
 $(REVB_BUILD)/final.gds: $(REVB_BUILD)/final.odb FORCE

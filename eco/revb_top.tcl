@@ -27,13 +27,14 @@ if {$::env(REVB_TOP_STEP) eq "start"} {
     }
   }
   utl::report "revb: [llength [$block getObstructions]] M5 obstructions over the partitions"
-  write_db $build/hold_clock.odb
+  write_db $build/start.odb
   exit
 }
 
 # CELL COUNT
-# Counted as in the partitions' functional ECO, against the base's database.
-read_db $build/touchup.odb
+# Counted as in the partitions' functional ECO, against the base's database,
+# on the hold stage's database, which finish takes as it is.
+read_db $build/hold.odb
 set base [odb::dbDatabase_create]
 odb::read_db $base $::env(ECO_BASE_DB)
 set before [logic_cells [[$base getChip] getBlock]]

@@ -1,5 +1,11 @@
 set_thread_count $::env(THREADS)
-read_db $::env(BUILD_DIR)/route.odb
+# The partitions repair their routing stage's database, the top that of its
+# hold stage's clock step (ECO_INPUT, set by flow/pnr.mk).
+set eco_input route.odb
+if {[info exists ::env(ECO_INPUT)]} {
+  set eco_input $::env(ECO_INPUT)
+}
+read_db $::env(BUILD_DIR)/$eco_input
 source flow/corners.tcl
 read_repair_corners
 source flow/kept_routing.tcl

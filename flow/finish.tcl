@@ -1,5 +1,11 @@
 set_thread_count $::env(THREADS)
-read_db $::env(BUILD_DIR)/touchup.odb
+# The partitions finish their touchup stage's database, the top that of its
+# hold stage (FINISH_INPUT, set by flow/pnr.mk).
+set finish_input touchup.odb
+if {[info exists ::env(FINISH_INPUT)]} {
+  set finish_input $::env(FINISH_INPUT)
+}
+read_db $::env(BUILD_DIR)/$finish_input
 source flow/corners.tcl
 read_repair_corners
 

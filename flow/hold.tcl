@@ -15,12 +15,20 @@
 # had read them within it: their step buffers stand up to 20 um apart in the
 # crowded region. The result registers came 65 ps early.
 #
-# The stage runs in sessions of one corner each (HOLD_STEP), and make routes
-# the changed nets after the clock and repair steps (eco/eco_route.tcl):
-#   clock        slow corner, function mode, on the ECO stage's database: a
-#                group of port registers on one local clock buffer that comes
-#                late sheds step buffers ahead of it, one that comes early
-#                takes more (hold_clock_placed.odb);
+# The stage runs in sessions of one corner each (HOLD_STEP), each on the
+# database that make names (HOLD_INPUT), and make routes the changed nets
+# after the clock and repair steps (eco/eco_route.tcl). The clock step runs
+# on the routed database ahead of the ECO stage, so that the ECO stage's
+# delay cells see the port registers' final clocks: run after it, in
+# route_r7, the step took the snapshot input's registers 50 to 88 ps
+# earlier, and delay cells put in against their late clock then cost
+# 12.2 ps of setup. The other steps run after the touchup, whose size-ups
+# of input drivers (function mode only) left 41 AXI4-Lite registers short
+# of hold in shift mode in route_r7.
+#   clock        slow corner, function mode, on the routing stage's
+#                database: a group of port registers on one local clock
+#                buffer that comes late sheds step buffers ahead of it, one
+#                that comes early takes more (hold_clock_placed.odb);
 #   func, shift  fast corner, one mode: each endpoint under the margin is
 #                written to hold_misses_MODE.txt with its slack;
 #   repair       slow corner, function mode: each listed endpoint whose
@@ -29,7 +37,10 @@
 set_thread_count $::env(THREADS)
 set build $::env(BUILD_DIR)
 set step $::env(HOLD_STEP)
-read_db $build/[expr {$step eq "clock" ? "eco.odb" : "hold_clock.odb"}]
+if {![info exists ::env(HOLD_INPUT)]} {
+  utl::error FLW 54 "hold: HOLD_INPUT names no database"
+}
+read_db $build/$::env(HOLD_INPUT)
 source flow/corners.tcl
 source flow/kept_routing.tcl
 source flow/groups.tcl

@@ -114,14 +114,41 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(FF_LIB_FILES) FORCE
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb FORCE
 	$(call run_stage,route,$@,$< flow/corners.tcl $(SDC_INPUTS))
 
+# The top's hold stage runs in one-corner sessions (flow/hold.tcl), and its
+# routing sessions keep every unchanged net's wire; a session that ends with
+# code 3 has named a cell whose nets the next one routes afresh
+# (eco/eco_route.tcl).
+# usage: $(call hold_sessions,BUILD,INPUT,COMMANDS) in a recipe's sh -c '...'
+HOLD_STAGE_INPUTS := flow/hold.tcl eco/eco_route.tcl flow/corners.tcl flow/kept_routing.tcl flow/groups.tcl $(SDC_INPUTS)
+hold_sessions = mkdir -p $(1)/logs && cp flow/hold.tcl $(1)/logs/hold.tcl && cp eco/eco_route.tcl $(1)/logs/hold_route.tcl && \
+  route() { \
+    rm -f $(1)/$${1}_unrouted.txt; \
+    for attempt in 1 2 3; do \
+      ROUTE_NAME=$$1 $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(1)/logs/hold_route.tcl \
+        > $(1)/logs/$${1}_route_$$attempt.log 2>&1; status=$$?; \
+      test $$status -eq 3 || break; \
+    done; \
+    test $$status -eq 0 || { tail -n 20 $(1)/logs/$${1}_route_$$attempt.log; exit 1; }; \
+  }; \
+  step() { \
+    HOLD_STEP=$$1 HOLD_INPUT=$(2) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(1)/logs/hold.tcl \
+      > $(1)/logs/hold_$$1.log 2>&1 || { tail -n 20 $(1)/logs/hold_$$1.log; exit 1; }; \
+  }; \
+  $(3)
+
 # The ECO stage repairs on the extracted wires of the routed database and
 # routes it again.
-# At the top, the ECO stage keeps the unchanged nets' wires and leaves the
-# rest to a routing session of its own; a session that ends with code 3 has
-# named a cell whose nets the next one routes afresh (eco/eco_route.tcl).
+# At the top, the hold stage's clock step first sets the port registers'
+# clocks on the routed extraction, and the ECO stage keeps the unchanged
+# nets' wires and leaves the rest to a routing session of its own.
 ECO_INPUTS := flow/corners.tcl flow/groups.tcl flow/kept_routing.tcl $(SDC_INPUTS)
 ifeq ($(LEVEL),bre_top)
-$(BUILD_DIR)/eco_placed.odb: $(BUILD_DIR)/route.odb FORCE
+$(BUILD_DIR)/hold_clock.odb: $(BUILD_DIR)/route.odb FORCE
+	$(STAGE) $(BUILD_DIR)/hold_clock.key $@ "$(SETTINGS)" $(HOLD_STAGE_INPUTS) $< -- \
+	  sh -c '$(call hold_sessions,$(BUILD_DIR),route.odb,step clock && route hold_clock)'
+
+export ECO_INPUT := hold_clock.odb
+$(BUILD_DIR)/eco_placed.odb: $(BUILD_DIR)/hold_clock.odb FORCE
 	$(call run_stage,eco,$@,$< $(ECO_INPUTS))
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco_placed.odb FORCE
@@ -138,42 +165,28 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb FORCE
 	$(call run_stage,eco,$@,$< $(ECO_INPUTS))
 endif
 
-# The two-corner sessions give the top's divided clock the slow corner's
-# latency up to its divider at the fast corner too, and they read the
-# function mode only. The top's hold stage reads one corner at a time in
-# each mode, as sign-off does (flow/hold.tcl), ahead of its touchup.
-ifeq ($(LEVEL),bre_top)
-$(BUILD_DIR)/hold.odb: $(BUILD_DIR)/eco.odb FORCE
-	mkdir -p $(BUILD_DIR)/logs
-	$(STAGE) $(BUILD_DIR)/hold.key $@ "$(SETTINGS)" flow/hold.tcl eco/eco_route.tcl $< flow/corners.tcl flow/kept_routing.tcl flow/groups.tcl $(SDC_INPUTS) -- \
-	  sh -c 'cp flow/hold.tcl $(BUILD_DIR)/logs/hold.tcl && cp eco/eco_route.tcl $(BUILD_DIR)/logs/hold_route.tcl && \
-	    rm -f $(BUILD_DIR)/hold_misses_*.txt $(BUILD_DIR)/hold_*unrouted.txt && \
-	    route() { \
-	      for attempt in 1 2 3; do \
-	        ROUTE_NAME=$$1 $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(BUILD_DIR)/logs/hold_route.tcl \
-	          > $(BUILD_DIR)/logs/$${1}_route_$$attempt.log 2>&1; status=$$?; \
-	        test $$status -eq 3 || break; \
-	      done; \
-	      test $$status -eq 0 || { tail -n 20 $(BUILD_DIR)/logs/$${1}_route_$$attempt.log; exit 1; }; \
-	    }; \
-	    step() { \
-	      HOLD_STEP=$$1 $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(BUILD_DIR)/logs/hold.tcl \
-	        > $(BUILD_DIR)/logs/hold_$$1.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/hold_$$1.log; exit 1; }; \
-	    }; \
-	    step clock && route hold_clock && step func && step shift && step repair && route hold'
-export TOUCHUP_INPUT := hold.odb
-else
-export TOUCHUP_INPUT := eco.odb
-endif
-
 # The ECO stage routes the whole block again after its repair, which moved
 # slack by up to 22 ps and left a few pins over the slew limit in route_r5.
 # The touchup stage sizes drivers on those last misses and routes only the
 # nets that it changed.
-$(BUILD_DIR)/touchup.odb: $(BUILD_DIR)/$(TOUCHUP_INPUT) FORCE
+$(BUILD_DIR)/touchup.odb: $(BUILD_DIR)/eco.odb FORCE
 	$(call run_stage,touchup,$@,$< flow/corners.tcl flow/kept_routing.tcl flow/groups.tcl $(SDC_INPUTS))
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/touchup.odb FORCE
+# The two-corner sessions give the top's divided clock the slow corner's
+# latency up to its divider at the fast corner too, and they read the
+# function mode only. The top's hold stage then reads one corner at a time
+# in each mode, as sign-off does, and repairs what the touchup left.
+ifeq ($(LEVEL),bre_top)
+$(BUILD_DIR)/hold.odb: $(BUILD_DIR)/touchup.odb FORCE
+	$(STAGE) $(BUILD_DIR)/hold.key $@ "$(SETTINGS)" $(HOLD_STAGE_INPUTS) $< -- \
+	  sh -c 'rm -f $(BUILD_DIR)/hold_misses_*.txt && \
+	    $(call hold_sessions,$(BUILD_DIR),touchup.odb,step func && step shift && step repair && route hold)'
+export FINISH_INPUT := hold.odb
+else
+export FINISH_INPUT := touchup.odb
+endif
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(FINISH_INPUT) FORCE
 	$(call run_stage,finish,$@,$< flow/corners.tcl $(SDC_INPUTS))
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb FORCE
@@ -198,7 +211,7 @@ top_views:
 	  $(MAKE) --no-print-directory final LEVEL=$$level THREADS=$(PARTITION_THREADS) || exit 1; \
 	done
 
-.PHONY: scan floorplan pdn place report_placed cts route eco touchup hold finish gds views final check_floorplan FORCE
+.PHONY: scan floorplan pdn place report_placed cts route hold_clock eco touchup hold finish gds views final check_floorplan FORCE
 scan: $(BUILD_DIR)/scan.odb
 floorplan: $(BUILD_DIR)/floorplan.odb
 pdn: $(BUILD_DIR)/pdn.odb
@@ -206,6 +219,7 @@ place: $(BUILD_DIR)/placed.odb
 report_placed: $(BUILD_DIR)/placed_timing.rpt
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
+hold_clock: $(BUILD_DIR)/hold_clock.odb
 eco: $(BUILD_DIR)/eco.odb
 touchup: $(BUILD_DIR)/touchup.odb
 hold: $(BUILD_DIR)/hold.odb

@@ -1,6 +1,7 @@
 set_thread_count $::env(THREADS)
-# The partitions touch up the ECO stage's database, the top that of its
-# hold stage (TOUCHUP_INPUT, set by flow/pnr.mk).
+# Every level touches up its ECO stage's database, the top's revision B its
+# start database (TOUCHUP_INPUT, set by eco/revb.mk). The top's hold stage
+# comes after the touchup, which sizes drivers under the function mode only.
 set touchup_input eco.odb
 if {[info exists ::env(TOUCHUP_INPUT)]} {
   set touchup_input $::env(TOUCHUP_INPUT)
@@ -138,6 +139,28 @@ proc size_up {cell} {
 # size. Pins inside the margin only are not buffered, to keep the change
 # small.
 set slew_limit 320
+# A driver that is sized up keeps its net's wire and so its extracted
+# parasitics; only nets whose pins changed take placement estimates once a
+# buffer is in. With every net of a sized cell on estimates, route_r7's
+# touchup read the zoom bus to slices 2 and 3 (320 um from one inverter in
+# the channel) inside the limit after two size-ups, and sign-off read
+# 588 ps at the delay cell it drives.
+proc net_connections {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins PORT/[$bterm getName]
+  }
+  return [lsort $pins]
+}
+set connections {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set connections [$net getName] [net_connections $net]
+  }
+}
 set_max_transition [expr {0.95 * $slew_limit}] [current_design]
 set slew_buffers 0
 set slew_left {}
@@ -201,7 +224,7 @@ for {set round 0} {$round < 6} {incr round} {
     set stale {}
     foreach net [$block getNets] {
       set name [$net getName]
-      if {![$net isSpecial] && (![dict exists $saved $name] || [lindex [dict get $saved $name] 0] ne [net_signature $net])} {
+      if {![$net isSpecial] && (![dict exists $connections $name] || [dict get $connections $name] ne [net_connections $net])} {
         dict set stale [string map {\\ {}} $name] 1
       }
     }
