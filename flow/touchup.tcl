@@ -182,11 +182,15 @@ for {set round 0} {$round < 6} {incr round} {
   }
   utl::report "touchup: slew round $round, $count input pins over [expr {0.95 * $slew_limit}] ps"
   set changed 0
+  # Buffers go in ahead of the round's size-ups: once a round has re-read
+  # estimates, a size-up leaves its nets' parasitics stale, and the next
+  # buffer insertion then stops on EST-0104 (route_r8's first touchup).
+  set to_size {}
+  set to_revert {}
   dict for {cell_name loads} $drivers {
     set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]]
     if {[sizable $cell]} {
-      size_up $cell
-      incr changed
+      lappend to_size $cell
       continue
     }
     foreach pin $loads {
@@ -201,8 +205,7 @@ for {set round 0} {$round < 6} {incr round} {
         continue
       }
       if {[dict exists $resized $cell_name]} {
-        replace_cell $cell [dict get $resized $cell_name]
-        dict unset resized $cell_name
+        dict set to_revert $cell_name $cell
       }
       lassign [pin_xy $pin] load_x load_y
       lassign [pin_xy $driver] driver_x driver_y
@@ -213,6 +216,14 @@ for {set round 0} {$round < 6} {incr round} {
       incr slew_buffers
       incr changed
     }
+  }
+  dict for {cell_name cell} $to_revert {
+    replace_cell $cell [dict get $resized $cell_name]
+    dict unset resized $cell_name
+  }
+  foreach cell $to_size {
+    size_up $cell
+    incr changed
   }
   if {!$changed} {
     break
