@@ -104,7 +104,7 @@ $(REVB_BUILD)/touchup.odb: export TOUCHUP_INPUT := start.odb
 # sessions per mode and repaired with delay cells as in the base. Every
 # endpoint under the stage's 10 ps margin gets a cell, which counts against
 # the limit.
-$(REVB_BUILD)/hold.odb: $(REVB_BUILD)/touchup.odb $(call corner_libs,SS) $(call corner_libs,FF) FORCE
+$(REVB_BUILD)/hold.odb: $(REVB_BUILD)/touchup.odb $(call corner_libs,SS) $(call corner_libs,FF) $(HOLD_SEQ_LIBS) FORCE
 	$(STAGE) $(REVB_BUILD)/hold.key $@ "$(SETTINGS)" $(HOLD_STAGE_INPUTS) $< $(REVB_TOP_VIEWS) -- \
 	  sh -c 'rm -f $(REVB_BUILD)/hold_misses_*.txt && \
 	    $(call hold_sessions,$(REVB_BUILD),touchup.odb,step func && step shift && step repair && route hold)'

@@ -58,15 +58,34 @@ set hold_cells {
 # One corner and one mode, read as sign-off reads them: the SDC as written,
 # with no flow-only settings, on this session's own extraction.
 proc read_one_corner {corner sdc} {
-  read_view_corner $corner
-  set ::clock_tree_built 1
-  source $::env(CHECKS_TCL)
-  read_checked_sdc $sdc
+  # The sequential libraries as sign-off reads them (flow/hold_lib.py).
+  set variable [dict get {slow SS_LIB_FILES fast FF_LIB_FILES} $corner]
+  foreach lib $::env($variable) {
+    set hold_lib $::env(HOLD_LIB_DIR)/[file tail $lib]
+    if {[string match *_SEQ_* [file tail $lib]]} {
+      if {![file exists $hold_lib]} {
+        utl::error FLW 55 "hold: $hold_lib is missing"
+      }
+      set lib $hold_lib
+    }
+    read_liberty $lib
+  }
   # The timer takes the extraction only once it is read back as SPEF.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   set spef $::env(BUILD_DIR)/hold_$::step.spef
   write_spef $spef
+  read_spef $spef
+  # The SDC comes after the wires: its port budgets count from the register
+  # nearest the mean clock arrival, chosen as it is read. Read ahead of the
+  # SPEF (route_r8), the choice fell on a register whose wired clock came
+  # 35 ps after the one that sign-off chooses at FF, and this stage read
+  # every input path's hold that much too well (axil_rst_n to
+  # u_axil_regs.rst_n_q, scan_in[0] to u_axil_regs.bvalid_q/SI).
+  # Its output loads are timed only once the SPEF is read again.
+  set ::clock_tree_built 1
+  source $::env(CHECKS_TCL)
+  read_checked_sdc $sdc
   read_spef $spef
   file delete $spef
 }

@@ -119,7 +119,14 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb FORCE
 # code 3 has named a cell whose nets the next one routes afresh
 # (eco/eco_route.tcl).
 # usage: $(call hold_sessions,BUILD,INPUT,COMMANDS) in a recipe's sh -c '...'
-HOLD_STAGE_INPUTS := flow/hold.tcl eco/eco_route.tcl flow/corners.tcl flow/kept_routing.tcl flow/groups.tcl $(SDC_INPUTS)
+# Its sessions read the kit's sequential libraries as sign-off does, with
+# the clock gates' falling output arc unconditioned (flow/hold_lib.py).
+export HOLD_LIB_DIR := $(LIB_CACHE)/hold
+HOLD_SEQ_LIBS := $(foreach corner,SS FF,$(foreach vt,RVT LVT SLVT,$(HOLD_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+$(HOLD_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib flow/hold_lib.py
+	@mkdir -p $(HOLD_LIB_DIR)
+	python3 flow/hold_lib.py $< $@
+HOLD_STAGE_INPUTS := flow/hold.tcl flow/hold_lib.py eco/eco_route.tcl flow/corners.tcl flow/kept_routing.tcl flow/groups.tcl $(SDC_INPUTS) $(HOLD_SEQ_LIBS)
 hold_sessions = mkdir -p $(1)/logs && cp flow/hold.tcl $(1)/logs/hold.tcl && cp eco/eco_route.tcl $(1)/logs/hold_route.tcl && \
   route() { \
     rm -f $(1)/$${1}_unrouted.txt; \
@@ -143,7 +150,7 @@ hold_sessions = mkdir -p $(1)/logs && cp flow/hold.tcl $(1)/logs/hold.tcl && cp 
 # nets' wires and leaves the rest to a routing session of its own.
 ECO_INPUTS := flow/corners.tcl flow/groups.tcl flow/kept_routing.tcl $(SDC_INPUTS)
 ifeq ($(LEVEL),bre_top)
-$(BUILD_DIR)/hold_clock.odb: $(BUILD_DIR)/route.odb FORCE
+$(BUILD_DIR)/hold_clock.odb: $(BUILD_DIR)/route.odb $(HOLD_SEQ_LIBS) FORCE
 	$(STAGE) $(BUILD_DIR)/hold_clock.key $@ "$(SETTINGS)" $(HOLD_STAGE_INPUTS) $< -- \
 	  sh -c '$(call hold_sessions,$(BUILD_DIR),route.odb,step clock && route hold_clock)'
 
@@ -177,7 +184,7 @@ $(BUILD_DIR)/touchup.odb: $(BUILD_DIR)/eco.odb FORCE
 # function mode only. The top's hold stage then reads one corner at a time
 # in each mode, as sign-off does, and repairs what the touchup left.
 ifeq ($(LEVEL),bre_top)
-$(BUILD_DIR)/hold.odb: $(BUILD_DIR)/touchup.odb FORCE
+$(BUILD_DIR)/hold.odb: $(BUILD_DIR)/touchup.odb $(HOLD_SEQ_LIBS) FORCE
 	$(STAGE) $(BUILD_DIR)/hold.key $@ "$(SETTINGS)" $(HOLD_STAGE_INPUTS) $< -- \
 	  sh -c 'rm -f $(BUILD_DIR)/hold_misses_*.txt && \
 	    $(call hold_sessions,$(BUILD_DIR),touchup.odb,step func && step shift && step repair && route hold)'
