@@ -312,6 +312,26 @@ at FF). Overflow is the total of global routing with a layer adjustment of
      - 0 (224 of 1,120 windows)
      - 96,066
      - `route_r7.rst`
+   * - ``route_r8``
+     - ``bre_top``
+     - from ``route_r7``'s routing: hold clock step before the ECO stage, touchup, hold repair after it; GDS, views
+     - +23.2
+     - 0
+     - -35.4 (shift, FF; 16 endpoints in both modes)
+     - 0
+     - 0 (224 of 1,120 windows)
+     - 96,095
+     - `route_r8.rst`
+   * - ``route_r8``
+     - ``bre_top`` revision B
+     - touchup, hold repair and finish on ``route_r8``'s top with the partitions' revision-B views (83 cells)
+     - +23.0
+     - 0
+     - -35.6 (shift, FF)
+     - 0
+     - 0 (224 of 1,120 windows)
+     - 96,100
+     - `route_r8.rst`
 
 Partition areas include their four SRAMs (5,618 um2), and the top's includes
 its five partitions as blocks (91,408 um2).
