@@ -29,6 +29,8 @@
 #                database: a group of port registers on one local clock
 #                buffer that comes late sheds step buffers ahead of it, one
 #                that comes early takes more (hold_clock_placed.odb);
+#                run again after the touchup (HOLD_CLOCK_PASS=final), it only
+#                adds (hold_final_clock_placed.odb);
 #   func, shift  fast corner, one mode: each endpoint under the margin is
 #                written to hold_misses_MODE.txt with its slack;
 #   repair       slow corner, function mode: each listed endpoint whose
@@ -134,6 +136,15 @@ proc port_register_pins {} {
   return [dict values $found]
 }
 
+proc mid_arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    return {}
+  }
+  return [expr {($early + $late) / 2}]
+}
+
 if {$step eq "clock"} {
   set saved [save_routing $block]
   set before [placement_snapshot $block]
@@ -145,16 +156,29 @@ if {$step eq "clock"} {
   set window [expr {0.05 * [get_property [get_clocks clk] period] - 12}]
   set step_delay 20
 
-  # Groups by the local clock buffer that drives them.
+  # Groups by the local clock buffer that drives them. A register's arrival
+  # is taken midway between its early and late arrival, as the mean is and
+  # as sign-off measures the port registers; the late arrival alone reads
+  # about 36 ps later at SS, and in route_r8 this step then shed 304 step
+  # buffers and left two snapshot registers 56 ps before the mean.
   set groups {}
   foreach pin [port_register_pins] {
-    set arrival [get_property $pin arrival_max_rise]
+    set arrival [mid_arrival $pin]
     if {![string is double -strict $arrival]} {
       continue
     }
     set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
     dict lappend groups [[$driver getInst] getName] $arrival
   }
+  # The pass after the touchup (HOLD_CLOCK_PASS=final) only adds step
+  # buffers ahead of early groups: shedding them there would take setup
+  # from paths that the touchup has closed, as the step run after the ECO
+  # stage did in route_r7. In route_r8 two snapshot registers came 56 ps
+  # before the mean at SS once the ECO stage and touchup had run (limit
+  # 47.15 ps), where this step, on the routed database ahead of the ECO
+  # stage, had left them inside the window.
+  set shed_late [expr {![info exists ::env(HOLD_CLOCK_PASS)] || $::env(HOLD_CLOCK_PASS) ne "final"}]
+  set clock_name [expr {$shed_late ? "hold_clock" : "hold_final_clock"}]
   set shed 0
   set added 0
   set left {}
@@ -170,6 +194,10 @@ if {$step eq "clock"} {
       continue
     }
     set input [$local findITerm A]
+    if {$latest > $window && !$shed_late} {
+      dict set left $name [format "%+.1f to %+.1f ps, late, and this pass only adds" $earliest $latest]
+      continue
+    }
     if {$latest > $window} {
       # Late: the local buffer moves up past as many step buffers as the
       # miss needs, while the group's earliest stays inside the window.
@@ -266,14 +294,14 @@ if {$step eq "clock"} {
   }
   set arrivals {}
   foreach pin [port_register_pins] {
-    set arrival [get_property $pin arrival_max_rise]
+    set arrival [mid_arrival $pin]
     if {[string is double -strict $arrival]} {
       lappend arrivals $arrival
     }
   }
   utl::report [format "hold: port registers now %+.1f to %+.1f ps from the mean, changed nets without their new wires" \
                  [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
-  legalize_and_keep $block $before $saved $build/hold_clock_placed.odb
+  legalize_and_keep $block $before $saved $build/${clock_name}_placed.odb
   exit 0
 }
 

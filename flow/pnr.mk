@@ -138,7 +138,7 @@ hold_sessions = mkdir -p $(1)/logs && cp flow/hold.tcl $(1)/logs/hold.tcl && cp 
     test $$status -eq 0 || { tail -n 20 $(1)/logs/$${1}_route_$$attempt.log; exit 1; }; \
   }; \
   step() { \
-    HOLD_STEP=$$1 HOLD_INPUT=$(2) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(1)/logs/hold.tcl \
+    HOLD_STEP=$$1 HOLD_INPUT=$${2:-$(2)} $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(1)/logs/hold.tcl \
       > $(1)/logs/hold_$$1.log 2>&1 || { tail -n 20 $(1)/logs/hold_$$1.log; exit 1; }; \
   }; \
   $(3)
@@ -182,12 +182,14 @@ $(BUILD_DIR)/touchup.odb: $(BUILD_DIR)/eco.odb FORCE
 # The two-corner sessions give the top's divided clock the slow corner's
 # latency up to its divider at the fast corner too, and they read the
 # function mode only. The top's hold stage then reads one corner at a time
-# in each mode, as sign-off does, and repairs what the touchup left.
+# in each mode, as sign-off does: its clock step adds step buffers ahead of
+# port register groups that the ECO stage and touchup left early, and its
+# repair puts delay cells on what the touchup left.
 ifeq ($(LEVEL),bre_top)
 $(BUILD_DIR)/hold.odb: $(BUILD_DIR)/touchup.odb $(HOLD_SEQ_LIBS) FORCE
 	$(STAGE) $(BUILD_DIR)/hold.key $@ "$(SETTINGS)" $(HOLD_STAGE_INPUTS) $< -- \
 	  sh -c 'rm -f $(BUILD_DIR)/hold_misses_*.txt && \
-	    $(call hold_sessions,$(BUILD_DIR),touchup.odb,step func && step shift && step repair && route hold)'
+	    $(call hold_sessions,$(BUILD_DIR),hold_final_clock.odb,HOLD_CLOCK_PASS=final step clock touchup.odb && route hold_final_clock && step func && step shift && step repair && route hold)'
 export FINISH_INPUT := hold.odb
 else
 export FINISH_INPUT := touchup.odb
