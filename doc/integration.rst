@@ -225,8 +225,9 @@ bump plan, which ``scripts/bump_sources.tcl`` turns into feed points:
 A different bump plan must be checked again with that script and the top's
 IR run. The specification's limit of 3% static drop per rail is split as 1%
 inside a partition and 2% in the top, because the drops of the levels add.
-The partitions read 0.41% (slice) and 0.40% (search) in ``route_r4``, and the
-top 2.07% on VDD in ``route_r3``, which misses its share (see Open items).
+The top reads 1.39% on VDD in ``route_r8`` and the partitions 0.41% (slice)
+and 0.39% (search) in ``route_r6``, 1.80% and 1.77% together (``make
+targets``).
 Every SRAM counts 3 mW in the drop analysis, as the specification gives it.
 
 
@@ -281,8 +282,9 @@ The reference register of the port delays is then the slow corner's. The
 sign-off command resolves it at each corner, so at FF it may pick another
 register.
 
-The target has been run on both partitions' ``route_r4`` databases. It has
-not yet run on the top or on revision B, since neither had a final database.
+The target has been run on every level of both revisions in ``route_r8``
+(the partitions of ``route_r6``, revision B's partitions as rebuilt in
+``route_r8``, and both tops of ``route_r8``), and wrote every view.
 
 
 SRAM model
@@ -323,37 +325,28 @@ straight through and bypasses the reset synchronizers, so every flop shifts
 on ``scan_clk``. The slice's chains are 269 flops long and the search's 544
 (one of 539) in ``route_r4``. ``make scan_shift`` simulates a shift through
 every chain of every level, the top's full chains included, and passed on
-all three levels in ``route_r3``.
+``route_r8``'s top and ``route_r6``'s partitions.
 
 
 Open items
 ----------
 
-The strip is not signed off. In ``route_r4`` the slice reached
-``SIGNOFF PASS`` and the search fails one check. The top's ``route_r4``
-layout is recorded up to global routing, so the top's figures below are
-still those of ``route_r3``.
+The partitions are signed off, both revisions (``route_r6``, revision B
+again in ``route_r8``). The top is not, in either revision (``route_r8``);
+``signoff/pending`` holds each row with its figure.
 
-* ``bre_search`` port register spread: 72.2 ps at SS against the
-  specification's 47.15 ps, 223 of 380 port registers over (``route_r4``).
-* Top setup: -759.1 ps at SS on 9 endpoints of the beat bus, behind delay
-  cells that the ECO stage used as repeaters (``route_r3``).
-* Top hold: -82.1 ps from ``scan_in[0]`` to ``u_axil_regs.bvalid_q/SI`` in
-  function mode and -101.1 ps from ``rst_n`` in shift (``route_r3``).
-* Top slew and capacitance: 1.639 ns on 46 pins and 50.5 fF on 4 pins
-  (``route_r3``).
-* Top equivalence: test-mode capture of the 61 registers on ``axil_clk``
-  differs from the RTL, because the scan stage had moved the divider's gate
-  enable from ``test_mode`` to ``scan_en`` (``route_r3``). The flow of
-  ``route_r4`` keeps ``test_mode`` there, which is not yet signed off. The
-  RTL comparison also stops on two AXI4-Lite response bits that synthesis
-  merges and on the naming of one register array.
-* Top static drop: 2.07% on VDD against its 2% share (``route_r3``).
-* Flat timing across the hierarchy: setup -759.0 ps at SS, hold -57.8 ps at
-  FF on paths into the partitions' inputs (``route_r3``).
-* The project's own targets: 20 of 22 rows pass. The misses are the search's
-  clock pin, 82.3 ps ahead of the top's registers, and the search's port
-  register spread (``route_r3``). After the top's clock tree in ``route_r4``
-  the partitions' registers sit within 8.3 ps of the top's mean.
-* Revision B: its RTL and benches pass, and its layout (an ECO on the base's
-  routed databases) is not yet built, so it has no views.
+* Top hold: -35.4 ps at FF in shift (``axil_rst_n`` to
+  ``u_axil_regs.rst_n_q``, 15 endpoints on the AXI4-Lite registers) and
+  -23.5 ps at FF in function (``scan_in[0]`` to ``u_axil_regs.bvalid_q/SI``).
+  The flow's hold stage did not list them; its fix passed every slack item
+  in a scratch run, which has not had a full sign-off.
+* Top port register spread: 2 snapshot registers 55.9 ps before the mean at
+  SS (limit 47.15 ps).
+* Revision B's top also moves 3 cells of the frozen placement, and its
+  gate-level runs stop on the peak rule's assertion at the start of the
+  run.
+* Flat timing across the hierarchy fails on the top's hold misses above;
+  its setup passes.
+* The project's own targets: 25 of 28 rows pass; the misses are slice 3's
+  clock pin (+49.8 ps from the top's mean, limit 47.2 ps), the spread over
+  the partitions' clock pins, and the top's port register spread.

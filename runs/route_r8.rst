@@ -177,8 +177,8 @@ Own checks
 - ``make handoff_level`` for both revisions of every level: every view
   written (``build/handoff``, not committed).
 
-Hold stage trial on this run's touchup (``route_r9`` trial)
------------------------------------------------------------
+Hold stage trials on this run's touchup (``route_r9``, ``route_r9c``)
+---------------------------------------------------------------------
 
 The hold stage of commit ``bd0849c`` (SDC after the SPEF, sign-off's
 reading of the clock gates' arc) was run in a scratch folder on this run's
@@ -202,9 +202,30 @@ endpoints under its 10 ps margin in function and 358 in shift, and put in
 
 Setup (+26.5 ps) and hold (+8.7 ps) pass in both modes at every corner.
 The two snapshot registers 56 ps before the mean are the same as in
-``route_r8``'s sign-off: the clock step, on the routed database ahead of
-the ECO stage, had left their group inside its window on estimates of the
-changed clock nets. The hold stage now runs its clock step once more on
-the touchup's database, adding step buffers ahead of early groups only
+``route_r8``'s sign-off. The clock step had measured each port register's
+late arrival against the mean, which the SDC helper takes over arrivals
+midway between early and late: at SS a register read about 36 ps later than
+sign-off reads it, so the step shed 304 step buffers ahead of the ECO stage
+and left these registers early. A second trial (``route_r9c``) ran the
+stage with two more changes: the step measures mid arrivals (its mean,
+747.4 ps, then equals sign-off's 0.7475 ns), and it runs once more on the
+touchup's database, adding step buffers ahead of early groups only
 (shedding them there would take setup from paths that the touchup has
-closed).
+closed). That pass added 4 step buffers (``clk_early_45611`` at -56.0 ps
+took two), and the repair then put in 369 delay cells as before. Sign-off,
+as above:
+
+::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        30 of 30 items passed
+    PASS  clocks       13 of 13 items passed
+    PASS  parasitics, corners, routing, constrained, exceptions, sdc, placement
+    figures: ... setup_slack_ns=0.02647 hold_slack_ns=0.008547 ...
+    SIGNOFF PARTIAL bre_top_trial (not signed off): 10 passed; not run: lock, design, ...
+
+This database is a trial: its DRC, LVS, equivalence and the function checks
+were not run, and a build of the committed flow would not give it, since
+the first clock step (before the ECO stage) now measures mid arrivals too
+and sheds fewer buffers. The next run rebuilds the top from its routing
+stage on this flow and signs it off in full.
