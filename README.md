@@ -25,18 +25,18 @@ off again in run `route_r8`: `SIGNOFF PASS bre_slice-revb: 29 passed` and
 
 Top figures are from run `route_r8` (see `runs/route_r8.rst`), the top
 rebuilt from its routed database of `route_r7` on those partitions with the
-flow of commit `d5dce95`, with its sign-off recorded in this commit:
+flow of commit `d5dce95`, with its sign-off recorded in commit `cb79509`:
 `SIGNOFF FAIL bre_top (not signed off): 26 passed; failed: clocks,
 electrical; open: slack`. Setup passes (+23.2 ps) and every electrical item
 passes (the check failed only on its pending row, written for `route_r7`,
 which is now removed). Open: hold -35.4 ps at FF in shift and -23.5 ps in
 function on 16 AXI4-Lite endpoints, and 2 snapshot port registers 55.9 ps
 before the mean at SS (limit 47.15 ps). The hold misses' cause was found
-and fixed in the hold stage (commits `bd0849c` and the next); a scratch
+and fixed in the hold stage (commits `bd0849c` and `92c0c04`); a scratch
 run of the fixed stage on this run's touchup passed every slack, clock and
-electrical check, but that database has not had a full sign-off. The top's revision B was built and signed off for
-the first time: `SIGNOFF FAIL bre_top-revb (not signed off): 25 passed;
-failed: gatesim, frozen, clocks, electrical; open: slack`, with the same
+electrical check, but that database has not had a full sign-off. The top's
+revision B was built and signed off for the first time: `SIGNOFF FAIL
+bre_top-revb (not signed off): 25 passed; failed: gatesim, frozen, clocks, electrical; open: slack`, with the same
 slack, clocks and electrical rows as the base, 3 moved cells of the frozen
 placement and a gate-level run that stops on the peak rule's assertion.
 Figures that touch the SRAM rest on its typical-only view and are
