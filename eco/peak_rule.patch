@@ -31,7 +31,7 @@
          end
      end
  
-@@ -73,6 +78,73 @@
+@@ -73,6 +78,80 @@
          end
      end
  
@@ -94,9 +94,16 @@
 +
 +    // The drop decision is read by the header write at peak_decided and by
 +    // the refined powers of region 1. Both must come after the compare, and
-+    // the top-two powers must hold still while it runs.
++    // the top-two powers must hold still while it runs. The check waits for
++    // the first reset, as a random power-up state can show a running compare
++    // before the reset arrives.
++    logic check_armed = 1'b0;
++
 +    always_ff @(posedge clk) begin
-+        if (rst_n && power_valid) begin
++        if (!rst_n) begin
++            check_armed <= 1'b1;
++        end
++        if (check_armed && rst_n && power_valid) begin
 +            assert (!compare_busy || (power_zoom && !power_beam[4]))
 +                else $error("peak rule compare still running at beam %0d, zoom %0d", power_beam, power_zoom);
 +        end
