@@ -127,7 +127,10 @@ endif
 # FINISH, GDS AND VIEWS
 # REVB_TOP_VIEWS and PARTITION_GDS are empty in a partition, which touches
 # up its ECO stage's database.
+# The touchup keeps the base's placement at every level: it sizes a cell only
+# where the next size fits in place (TOUCHUP_FROZEN in flow/touchup.tcl).
 REVB_TOUCHUP_INPUT ?= eco.odb
+$(REVB_BUILD)/touchup.odb: export TOUCHUP_FROZEN := 1
 $(REVB_BUILD)/touchup.odb: $(REVB_BUILD)/$(REVB_TOUCHUP_INPUT) FORCE
 	$(call run_stage,touchup,$@,$< flow/corners.tcl flow/kept_routing.tcl flow/groups.tcl $(SDC_INPUTS) $(REVB_TOP_VIEWS))
 

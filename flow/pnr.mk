@@ -88,7 +88,7 @@ $(BUILD_DIR)/scan.odb: $(BUILD_DIR)/synth.v $(if $(filter bre_top,$(LEVEL)),top_
 # from both areas.
 $(STRIP_FILE): FORCE
 	for level in $(PARTITIONS); do \
-	  $(MAKE) --no-print-directory scan LEVEL=$$level THREADS=$(PARTITION_THREADS) || exit 1; \
+	  $(MAKE) --no-print-directory scan LEVEL=$$level BUILD_DIR=build/$$level THREADS=$(PARTITION_THREADS) || exit 1; \
 	done
 	$(STAGE) build/strip.key $@ "$(UTILIZATION_bre_slice) $(UTILIZATION_bre_search)" flow/strip.py \
 	  $(foreach p,$(PARTITIONS),build/$(p)/area.txt) -- python3 flow/strip.py $@
@@ -217,7 +217,7 @@ PARTITION_GDS := $(if $(filter bre_top,$(LEVEL)),$(foreach p,$(PARTITIONS),build
 .PHONY: top_views
 top_views:
 	for level in $(PARTITIONS); do \
-	  $(MAKE) --no-print-directory final LEVEL=$$level THREADS=$(PARTITION_THREADS) || exit 1; \
+	  $(MAKE) --no-print-directory final LEVEL=$$level BUILD_DIR=build/$$level THREADS=$(PARTITION_THREADS) || exit 1; \
 	done
 
 .PHONY: scan floorplan pdn place report_placed cts route hold_clock eco touchup hold finish gds views final check_floorplan FORCE

@@ -98,6 +98,69 @@ proc larger_masters {name} {
   return $larger
 }
 
+# FROZEN PLACEMENT
+# Revision B keeps the base's placement (TOUCHUP_FROZEN=1, set by
+# eco/revb.mk): a cell is sized only where its next size fits in its place,
+# up to the next cell of its row (fillers aside), so legalization moves only
+# new cells. A slew pin whose driver cannot be sized gets a buffer instead.
+# Route_r8's revision-B top moved 3 sized cells of the base otherwise.
+set frozen [expr {[info exists ::env(TOUCHUP_FROZEN)] && $::env(TOUCHUP_FROZEN) eq "1"}]
+set row_cells {}
+set rows {}
+set macro_boxes {}
+if {$frozen} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax]]
+  }
+  foreach inst [$block getInsts] {
+    set type [[$inst getMaster] getType]
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } elseif {$type ne "CORE_SPACER"} {
+      dict lappend row_cells [$box yMin] [$inst getName]
+    }
+  }
+  utl::report "touchup: frozen placement, [llength $rows] rows, [llength $macro_boxes] blocks"
+}
+proc fits_in_place {inst master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [expr {$x0 + [$master getWidth]}]
+  set y1 [$box yMax]
+  set in_row 0
+  foreach row $::rows {
+    lassign $row row_y row_x0 row_x1
+    if {$row_y == $y0 && $row_x0 <= $x0 && $x1 <= $row_x1} {
+      set in_row 1
+      break
+    }
+  }
+  if {!$in_row} {
+    return 0
+  }
+  foreach macro $::macro_boxes {
+    lassign $macro mx0 my0 mx1 my1
+    if {$mx0 < $x1 && $mx1 > $x0 && $my0 < $y1 && $my1 > $y0} {
+      return 0
+    }
+  }
+  set name [$inst getName]
+  foreach other [dict get $::row_cells $y0] {
+    if {$other eq $name} {
+      continue
+    }
+    set other_box [[$::block findInst $other] getBBox]
+    if {[$other_box xMin] < $x1 && [$other_box xMax] > $x0} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # A cell may be sized only off the clock network: registers, clock gates and
 # any cell with a pin on a clock stay as they are, so the clock tree and its
 # loads are untouched.
@@ -111,7 +174,11 @@ proc sizable {cell} {
       return 0
     }
   }
-  return [llength [larger_masters [get_property $cell ref_name]]]
+  set larger [larger_masters [get_property $cell ref_name]]
+  if {$::frozen && [llength $larger] && ![fits_in_place $inst [lindex $larger 0]]} {
+    return 0
+  }
+  return [llength $larger]
 }
 
 proc worst_setup {} {
@@ -339,6 +406,9 @@ foreach name [changed_cells $block $before] {
 }
 if {$physical_moved} {
   utl::error FLW 40 "$physical_moved taps or endcaps moved"
+}
+if {$frozen && $moved} {
+  utl::error FLW 56 "$moved cells of the frozen placement moved by legalization"
 }
 filler_placement {DECAP*_ASAP7_75t_R FILLER*_ASAP7_75t_R DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_SL FILLER*_ASAP7_75t_SL}
 check_placement -verbose
