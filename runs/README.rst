@@ -394,11 +394,11 @@ was tried with a directed test:
   stage, so a stray beat in the first reset cycle is dropped there. Tried:
   core resets after each beat of a snapshot and up to two cycles later.
 
-A weakness of the bench found on the way: the sign-off command's Verilator
-build seems to run without ``--assert``, so the bench's immediate assertions
-(the slice's ``capture && write_pending`` check among them) may never fire
-there. This was not confirmed. After a failure the bench also prints its
-pass line, which the command does not count as a pass.
+An earlier note here supposed that the sign-off command's Verilator build
+ran without ``--assert``. It does not: route_r8's gate-level runs of revision
+B's top stopped on the peak rule's immediate assertion (see route_r8.rst),
+so the RTL's assertions do fire there. After a failure the bench also prints
+its pass line, which the command does not count as a pass.
 
 Own checks seen to fail
 -----------------------
