@@ -132,7 +132,7 @@ endif
 REVB_TOUCHUP_INPUT ?= eco.odb
 $(REVB_BUILD)/touchup.odb: export TOUCHUP_FROZEN := 1
 $(REVB_BUILD)/touchup.odb: $(REVB_BUILD)/$(REVB_TOUCHUP_INPUT) FORCE
-	$(call run_stage,touchup,$@,$< flow/corners.tcl flow/kept_routing.tcl flow/groups.tcl $(SDC_INPUTS) $(REVB_TOP_VIEWS))
+	$(call touchup_stage,$@,$< flow/corners.tcl flow/kept_routing.tcl flow/groups.tcl $(SDC_INPUTS) $(REVB_TOP_VIEWS))
 
 $(REVB_BUILD)/final.odb: $(REVB_BUILD)/$(FINISH_INPUT) FORCE
 	$(call run_stage,finish,$@,$< flow/corners.tcl $(SDC_INPUTS) $(REVB_TOP_VIEWS))

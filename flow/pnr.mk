@@ -115,6 +115,23 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb FORCE
 	$(call run_stage,route,$@,$< flow/corners.tcl $(SDC_INPUTS))
 
 # The top's hold stage runs in one-corner sessions (flow/hold.tcl), and its
+# The touchup routes its changed nets in its own session. A session that
+# ends with code 3 has named a cell without a pin access point (DRT-1231),
+# and eco/eco_route.tcl routes the touchup's placed database again in a new
+# session, with that cell's nets unrouted.
+# usage: $(call touchup_stage,OUTPUT,INPUTS)
+touchup_stage = mkdir -p $(BUILD_DIR)/logs && \
+  $(STAGE) $(BUILD_DIR)/touchup.key $(1) "$(SETTINGS)" flow/touchup.tcl eco/eco_route.tcl $(2) -- \
+    sh -c 'cp flow/touchup.tcl $(BUILD_DIR)/logs/touchup.tcl && cp eco/eco_route.tcl $(BUILD_DIR)/logs/touchup_route.tcl && \
+      rm -f $(BUILD_DIR)/touchup_unrouted.txt && log=$(BUILD_DIR)/logs/touchup.log && \
+      $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(BUILD_DIR)/logs/touchup.tcl > $$log 2>&1; status=$$?; \
+      for attempt in 2 3; do \
+        test $$status -eq 3 || break; \
+        log=$(BUILD_DIR)/logs/touchup_route_$$attempt.log; \
+        ROUTE_NAME=touchup $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(BUILD_DIR)/logs/touchup_route.tcl > $$log 2>&1; status=$$?; \
+      done; \
+      test $$status -eq 0 || { tail -n 20 $$log; exit 1; }'
+
 # routing sessions keep every unchanged net's wire; a session that ends with
 # code 3 has named a cell whose nets the next one routes afresh
 # (eco/eco_route.tcl).
@@ -177,7 +194,7 @@ endif
 # The touchup stage sizes drivers on those last misses and routes only the
 # nets that it changed.
 $(BUILD_DIR)/touchup.odb: $(BUILD_DIR)/eco.odb FORCE
-	$(call run_stage,touchup,$@,$< flow/corners.tcl flow/kept_routing.tcl flow/groups.tcl $(SDC_INPUTS))
+	$(call touchup_stage,$@,$< flow/corners.tcl flow/kept_routing.tcl flow/groups.tcl $(SDC_INPUTS))
 
 # The two-corner sessions give the top's divided clock the slow corner's
 # latency up to its divider at the fast corner too, and they read the

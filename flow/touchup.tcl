@@ -426,7 +426,25 @@ if {$level eq "bre_top"} {
 global_route -congestion_iterations 50 -congestion_report_file $build/touchup_congestion.rpt
 set rerouted [restore_routing $block $saved]
 utl::report "touchup: [llength $rerouted] nets to route: [join $rerouted { }]"
-detailed_route -output_drc $build/touchup_drc.rpt -droute_end_iter 64 -verbose 1
+# A clean build's search stopped here on DRT-1231 (a kept wire to a base
+# register's SE pin ripped up, then no access point for the pin), as the
+# ECO stage's routing had in the slice. The placed database is kept, the
+# session names the cell and ends with code 3, and eco/eco_route.tcl, run
+# by make, routes it again in a new session with that cell's nets unrouted.
+write_db $build/touchup_placed.odb
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $build/touchup_drc.rpt -droute_end_iter 64 -verbose 1} message]
+set log [utl::teeStringEnd]
+if {$failed} {
+  if {[regexp {Pin (\S+)/\S+ does not have access point} $log -> name]} {
+    set handle [open $build/touchup_unrouted.txt a]
+    puts $handle $name
+    close $handle
+    utl::report "touchup: no access point on $name, to be routed again"
+    exit 3
+  }
+  utl::error FLW 57 "touchup: detailed routing failed: $message"
+}
 check_antennas -report_file $build/touchup_antenna.rpt
 
 write_db $build/touchup.odb

@@ -480,3 +480,7 @@ Each check that the project wrote was run once on a bad input and failed:
      - a copy of the search's revision-B sign-off report with
        ``cells_added`` set to 301; a report without the frozen check
      - the search's row FAILs; "the frozen check did not run"
+   * - ``flow/touchup.tcl``, frozen placement (FLW-56)
+     - a copy of the stage whose fit test passes every size, run frozen on
+       route_r8's revision-B start database (session 11)
+     - "3 cells of the frozen placement moved by legalization", exit 2

@@ -41,6 +41,5 @@ reason = "flops become scan flops and the chains are stitched during placement"
 start = "build/bre_search/final.odb"
 keep = ["outline", "pins", "pin_order", "ports", "clock_tree", "placement"]
 except = ["u_peaks.compare_bit*", "u_peaks.compare_weaker*", "peak_decided*",
-          "u_flag_tie", "place2234", "_20567_", "_21798_", "_22010_", "_22071_", "_22462_",
-          "place1622"]
-reason = "the peak rule adds seven registers on existing clock leaves and scan chains, and removes the logic that only the tied flag and the old header write enable read; the touchup stage moved the buffer place1622 by 54 nm to make room for a sized driver beside it (route_r6)"
+          "u_flag_tie", "place2234", "_20567_", "_21798_", "_22010_", "_22071_", "_22462_"]
+reason = "the peak rule adds seven registers on existing clock leaves and scan chains, and removes the logic that only the tied flag and the old header write enable read"
