@@ -95,7 +95,6 @@ $(REVB_BUILD)/start.odb: revb_top_views FORCE
 	    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(REVB_BUILD)/logs/revb_top.tcl \
 	    > $(REVB_BUILD)/logs/revb_start.log 2>&1 || { tail -n 20 $(REVB_BUILD)/logs/revb_start.log; exit 1; }'
 REVB_TOUCHUP_INPUT := start.odb
-$(REVB_BUILD)/touchup.odb: export TOUCHUP_INPUT := start.odb
 
 # HOLD
 # The revision-B views can differ from the base's at the ports (the search's

@@ -47,9 +47,19 @@ proc clear_routing {block} {
   grt::clear_route_guides
 }
 
+# A signature without the masters: a net whose cells were only sized.
+proc placed_signature {signature} {
+  return [lmap pin $signature {lreplace $pin 2 2}]
+}
+
 # Gives every net whose signature is unchanged its saved guides and wire
 # back, drops the wires of the others and returns the names of the nets left
-# to the detailed router.
+# to the detailed router. A net whose cells were only sized, in place, keeps
+# its saved guides and loses only its wire, so that the detailed router
+# takes the old layers and path again: with the new global route's guides,
+# a clean build's search had a sized buffer's 40 um net rerouted with more
+# resistance, and its far loads read 331 ps at sign-off against 324 ps
+# before the size-up.
 proc restore_routing {block saved} {
   set changed {}
   foreach net [$block getNets] {
@@ -57,27 +67,36 @@ proc restore_routing {block saved} {
       continue
     }
     set name [$net getName]
-    if {[dict exists $saved $name] && [lindex [dict get $saved $name] 0] eq [net_signature $net]} {
-      lassign [dict get $saved $name] signature guides copy
-      if {[llength $guides]} {
-        $net clearGuides
-        foreach guide $guides {
-          odb::dbGuide_create $net {*}$guide
-        }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {![dict exists $saved $name]} {
+      lappend changed $name
+      continue
+    }
+    lassign [dict get $saved $name] signature guides copy
+    set kept [expr {$signature eq [net_signature $net]}]
+    set sized [expr {!$kept && [llength $guides] &&
+                     [placed_signature $signature] eq [placed_signature [net_signature $net]]}]
+    if {!$kept && !$sized} {
+      lappend changed $name
+      continue
+    }
+    if {[llength $guides]} {
+      $net clearGuides
+      foreach guide $guides {
+        odb::dbGuide_create $net {*}$guide
       }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      if {$copy ne "NULL"} {
-        $copy attach $net
-      }
-      dict unset saved $name
-    } else {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+    }
+    if {$kept && $copy ne "NULL"} {
+      $copy attach $net
+    } elseif {$copy ne "NULL"} {
+      odb::dbWire_destroy $copy
+    }
+    if {$sized} {
       lappend changed $name
     }
+    dict unset saved $name
   }
   dict for {name entry} $saved {
     set copy [lindex $entry 2]

@@ -119,12 +119,15 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb FORCE
 # ends with code 3 has named a cell without a pin access point (DRT-1231),
 # and eco/eco_route.tcl routes the touchup's placed database again in a new
 # session, with that cell's nets unrouted.
-# usage: $(call touchup_stage,OUTPUT,INPUTS)
+# The touchup reads the recipe's first prerequisite (TOUCHUP_INPUT), which is
+# set here and not exported, since a target-specific export reaches the
+# partitions' sub-makes under the top's revision B.
+# usage: $(call touchup_stage,OUTPUT,INPUTS) with the input database first
 touchup_stage = mkdir -p $(BUILD_DIR)/logs && \
   $(STAGE) $(BUILD_DIR)/touchup.key $(1) "$(SETTINGS)" flow/touchup.tcl eco/eco_route.tcl $(2) -- \
     sh -c 'cp flow/touchup.tcl $(BUILD_DIR)/logs/touchup.tcl && cp eco/eco_route.tcl $(BUILD_DIR)/logs/touchup_route.tcl && \
       rm -f $(BUILD_DIR)/touchup_unrouted.txt && log=$(BUILD_DIR)/logs/touchup.log && \
-      $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(BUILD_DIR)/logs/touchup.tcl > $$log 2>&1; status=$$?; \
+      TOUCHUP_INPUT=$(notdir $<) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(BUILD_DIR)/logs/touchup.tcl > $$log 2>&1; status=$$?; \
       for attempt in 2 3; do \
         test $$status -eq 3 || break; \
         log=$(BUILD_DIR)/logs/touchup_route_$$attempt.log; \
@@ -155,8 +158,9 @@ hold_sessions = mkdir -p $(1)/logs && cp flow/hold.tcl $(1)/logs/hold.tcl && cp 
     test $$status -eq 0 || { tail -n 20 $(1)/logs/$${1}_route_$$attempt.log; exit 1; }; \
   }; \
   step() { \
+    log=$(1)/logs/hold_$$1$${HOLD_CLOCK_PASS:+_$$HOLD_CLOCK_PASS}.log; \
     HOLD_STEP=$$1 HOLD_INPUT=$${2:-$(2)} $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(1)/logs/hold.tcl \
-      > $(1)/logs/hold_$$1.log 2>&1 || { tail -n 20 $(1)/logs/hold_$$1.log; exit 1; }; \
+      > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
   }; \
   $(3)
 

@@ -1,6 +1,6 @@
 set_thread_count $::env(THREADS)
 # Every level touches up its ECO stage's database, the top's revision B its
-# start database (TOUCHUP_INPUT, set by eco/revb.mk). The top's hold stage
+# start database (TOUCHUP_INPUT, set by the stage's recipe). The top's hold stage
 # comes after the touchup, which sizes drivers under the function mode only.
 set touchup_input eco.odb
 if {[info exists ::env(TOUCHUP_INPUT)]} {
