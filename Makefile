@@ -79,20 +79,49 @@ ci:
 # LEVEL-revb, so their folders under build/signoff stay apart from the base's.
 # The recorded runs built the partitions at 4 threads and the top at 8, and
 # a stage's key holds its thread count.
+#
+# Levels that do not depend on each other are built and signed off side by
+# side, so that the whole target fits about six hours on 15 cores: both
+# partitions' synthesis, then their layouts; then the top (8 threads) while
+# revision B's partitions are built and all four partition runs of the
+# sign-off command are made (3 cores each); then revision B's top while the
+# base top is signed off; then revision B's top is signed off. Each job
+# writes build/logs/signoff_NAME.log, and a failed job fails the target once
+# the jobs beside it have ended. The recipe calls $(MAKE), so make -n runs
+# it too: don't.
+SIGNOFF_LOG := build/logs/signoff
+define background
+( $(2) ) > $(SIGNOFF_LOG)_$(1).log 2>&1 & pids="$$pids $$!:$(1)"
+endef
+define wait_all
+for job in $$pids; do \
+  wait $${job%%:*} || { status=1; echo "signoff: job $${job#*:} failed, see $(SIGNOFF_LOG)_$${job#*:}.log"; \
+                        tail -n 20 $(SIGNOFF_LOG)_$${job#*:}.log; }; \
+done; pids=""
+endef
 signoff:
-	for level in $(LEVELS); do \
-	  threads=4; test $$level != bre_top || threads=8; \
-	  $(MAKE) final LEVEL=$$level THREADS=$$threads PARTITION_THREADS=4 || exit 1; \
-	done
-	for level in $(LEVELS); do \
-	  threads=4; test $$level != bre_top || threads=8; \
-	  $(MAKE) revb_final LEVEL=$$level THREADS=$$threads PARTITION_THREADS=4 || exit 1; \
-	done
-	status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
-	  signoff run signoff/revb/$$level.toml -j $(THREADS) || status=1; \
-	done; \
+	mkdir -p build/logs
+	status=0; pids=""; \
+	$(call background,synth_slice,$(MAKE) synth LEVEL=bre_slice THREADS=4); \
+	$(call background,synth_search,$(MAKE) synth LEVEL=bre_search THREADS=4); \
+	$(call wait_all); test $$status -eq 0 || exit 1; \
+	$(MAKE) strip PARTITION_THREADS=4 > $(SIGNOFF_LOG)_strip.log 2>&1 || { tail -n 20 $(SIGNOFF_LOG)_strip.log; exit 1; }; \
+	$(call background,bre_slice,$(MAKE) final LEVEL=bre_slice THREADS=4); \
+	$(call background,bre_search,$(MAKE) final LEVEL=bre_search THREADS=4); \
+	$(call wait_all); test $$status -eq 0 || exit 1; \
+	$(call background,bre_top,$(MAKE) final LEVEL=bre_top THREADS=8 PARTITION_THREADS=4); \
+	$(call background,revb_partitions,$(MAKE) revb_rtl && \
+	  $(MAKE) revb_final LEVEL=bre_slice THREADS=4 && $(MAKE) revb_final LEVEL=bre_search THREADS=4 && \
+	  { s=0; signoff run signoff/revb/bre_slice.toml -j 3 || s=1; \
+	    signoff run signoff/revb/bre_search.toml -j 3 || s=1; exit $$s; }); \
+	$(call background,partitions_signoff,s=0; signoff run signoff/bre_slice.toml -j 3 || s=1; \
+	  signoff run signoff/bre_search.toml -j 3 || s=1; exit $$s); \
+	$(call wait_all); \
+	$(call background,bre_top_signoff,signoff run signoff/bre_top.toml -j 4); \
+	$(call background,revb_top,$(MAKE) revb_final LEVEL=bre_top THREADS=8 PARTITION_THREADS=4); \
+	$(call wait_all); \
+	signoff run signoff/revb/bre_top.toml -j 8 > $(SIGNOFF_LOG)_revb_top_signoff.log 2>&1 || \
+	  { status=1; tail -n 20 $(SIGNOFF_LOG)_revb_top_signoff.log; }; \
 	$(MAKE) own_checks || status=1; \
 	exit $$status
 
