@@ -126,10 +126,10 @@ signoff:
 	exit $$status
 
 # OWN CHECKS
-.PHONY: own_checks turnaround fourstate scan_shift flat_timing targets
+.PHONY: own_checks turnaround fourstate scan_shift scan_shift_revb flat_timing flat_timing_revb targets
 own_checks:
 	status=0; \
-	for check in turnaround fourstate scan_shift flat_timing targets; do \
+	for check in turnaround fourstate scan_shift scan_shift_revb flat_timing flat_timing_revb targets; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -143,9 +143,22 @@ fourstate:
 scan_shift:
 	scripts/scan_shift.sh
 
+# Revision B's chains, on its final netlists at every level.
+scan_shift_revb:
+	scripts/scan_shift.sh $(foreach level,$(LEVELS),$(level)=build/revb/$(level)/final.v)
+
 # Both read the full sign-off runs of all three levels under build/signoff.
 flat_timing:
 	sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+# Revision B: its three sign-off runs (LEVEL-revb), into build/flat_revb.
+REVB_SIGNOFF = build/signoff/$(1)-revb
+flat_timing_revb:
+	FLAT_OUT_DIR=build/flat_revb \
+	FLAT_TOP_NETLIST=$(call REVB_SIGNOFF,bre_top)/layout/final.v FLAT_TOP_SPEF=$(call REVB_SIGNOFF,bre_top)/parasitics/CORNER.spef \
+	FLAT_SLICE_NETLIST=$(call REVB_SIGNOFF,bre_slice)/layout/final.v FLAT_SLICE_SPEF=$(call REVB_SIGNOFF,bre_slice)/parasitics/CORNER.spef \
+	FLAT_SEARCH_NETLIST=$(call REVB_SIGNOFF,bre_search)/layout/final.v FLAT_SEARCH_SPEF=$(call REVB_SIGNOFF,bre_search)/parasitics/CORNER.spef \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
 targets:
 	python3 scripts/targets.py
