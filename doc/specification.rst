@@ -626,8 +626,11 @@ grid, clock tree and the placement of every base cell, except the cells it
 removes, which the revision's sign-off configuration lists under
 ``[frozen]``. New flops hang on existing clock leaves and join existing scan
 chains. The counts below were measured by the ECO scripts against the base
-databases of run ``route_r6`` (limit 300 cells added, removed, moved or
-resized per partition and 100 at the top).
+databases (limit 300 cells added, removed, moved or resized per partition
+and 100 at the top): the partitions against those of run ``route_r6``,
+rebuilt in ``route_r9``, and the top against the base top of ``route_r9``.
+The top's revision takes no functional change; its cells are the touchup's
+and the hold repair's on the partitions' revision-B views.
 
 .. list-table::
    :header-rows: 1
@@ -645,17 +648,17 @@ resized per partition and 100 at the top).
      - 25
      - 151
    * - ``bre_search``
-     - 227 (7 flops)
+     - 245 (7 flops)
      - 7
-     - 2
+     - 2 (and 1 sized in place by the touchup)
      - 207
-     - 236
+     - 254
    * - ``bre_top``
-     - not yet built
-     -
-     -
-     -
-     -
+     - 14
+     - 0
+     - 1 (sized in place)
+     - (no functional patch)
+     - 15
 
 Peak rule
 ~~~~~~~~~

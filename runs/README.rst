@@ -332,6 +332,26 @@ at FF). Overflow is the total of global routing with a layer adjustment of
      - 0 (224 of 1,120 windows)
      - 96,100
      - `route_r8.rst`
+   * - ``route_r9``
+     - ``bre_top``
+     - from ``route_r8``'s routing with the fixed hold stage (SDC after SPEF, clock gate arc, mid arrivals, second clock pass); signed off, ``SIGNOFF PASS``
+     - +10.7
+     - 0
+     - +6.0 (shift, FF)
+     - 0
+     - 0 (224 of 1,120 windows)
+     - 96,080
+     - `route_r9.rst`
+   * - ``route_r9``
+     - ``bre_top`` revision B
+     - start, frozen touchup (1 sized in place, 8 buffers), hold repair and finish on ``route_r9``'s top with the partitions' revision-B views (15 cells); ``SIGNOFF FAIL``, electrical (1 pin at 387 ps) and levels
+     - +4.9
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 (224 of 1,120 windows)
+     - 96,081
+     - `route_r9.rst`
 
 Partition areas include their four SRAMs (5,618 um2), and the top's includes
 its five partitions as blocks (91,408 um2).
@@ -393,6 +413,12 @@ was tried with a directed test:
   in the last run). The beat relay and the bus bank take the same reset
   stage, so a stray beat in the first reset cycle is dropped there. Tried:
   core resets after each beat of a snapshot and up to two cycles later.
+- Revision B, search: ``coarse_last`` stuck at 1 as the enable of
+  ``peak_margin`` (drawn in ``route_r9``'s run of revision B's top). The
+  benches change ``cfg_peak_margin`` only between snapshots, so a margin
+  register that loads every cycle holds the same value through the
+  compare. No test yet changes the margin while the compare runs; this
+  survivor wants one.
 
 An earlier note here supposed that the sign-off command's Verilator build
 ran without ``--assert``. It does not: route_r8's gate-level runs of revision
