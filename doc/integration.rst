@@ -225,8 +225,8 @@ bump plan, which ``scripts/bump_sources.tcl`` turns into feed points:
 A different bump plan must be checked again with that script and the top's
 IR run. The specification's limit of 3% static drop per rail is split as 1%
 inside a partition and 2% in the top, because the drops of the levels add.
-The top reads 1.39% on VDD in ``route_r8`` and the partitions 0.41% (slice)
-and 0.39% (search) in ``route_r6``, 1.80% and 1.77% together (``make
+The top reads 1.38% on VDD in ``route_r9`` and the partitions 0.41% (slice)
+and 0.39% (search) in ``route_r6``, 1.79% and 1.77% together (``make
 targets``).
 Every SRAM counts 3 mW in the drop analysis, as the specification gives it.
 
@@ -284,7 +284,9 @@ register.
 
 The target has been run on every level of both revisions in ``route_r8``
 (the partitions of ``route_r6``, revision B's partitions as rebuilt in
-``route_r8``, and both tops of ``route_r8``), and wrote every view.
+``route_r8``, and both tops of ``route_r8``), and wrote every view. In
+``route_r9`` it was run again for both revisions of the top and the search
+(``make handoff_level``).
 
 
 SRAM model
@@ -325,28 +327,32 @@ straight through and bypasses the reset synchronizers, so every flop shifts
 on ``scan_clk``. The slice's chains are 269 flops long and the search's 544
 (one of 539) in ``route_r4``. ``make scan_shift`` simulates a shift through
 every chain of every level, the top's full chains included, and passed on
-``route_r8``'s top and ``route_r6``'s partitions.
+``route_r9``'s top and ``route_r6``'s partitions.
 
 
 Open items
 ----------
 
-The partitions are signed off, both revisions (``route_r6``, revision B
-again in ``route_r8``). The top is not, in either revision (``route_r8``);
-``signoff/pending`` holds each row with its figure.
+The partitions are signed off, both revisions (``route_r6``; revision B
+again in ``route_r8`` and, for the search, ``route_r9``). The top is signed
+off in its base revision (``route_r9``). Revision B's top is not
+(``route_r9``: one pin over the slew limit, and a level report that
+predated a revision-B file).
+``signoff/pending`` holds each open row with its figure.
 
-* Top hold: -35.4 ps at FF in shift (``axil_rst_n`` to
-  ``u_axil_regs.rst_n_q``, 15 endpoints on the AXI4-Lite registers) and
-  -23.5 ps at FF in function (``scan_in[0]`` to ``u_axil_regs.bvalid_q/SI``).
-  The flow's hold stage did not list them; its fix passed every slack item
-  in a scratch run, which has not had a full sign-off.
-* Top port register spread: 2 snapshot registers 55.9 ps before the mean at
-  SS (limit 47.15 ps).
-* Revision B's top also moves 3 cells of the frozen placement, and its
-  gate-level runs stop on the peak rule's assertion at the start of the
-  run.
-* Flat timing across the hierarchy fails on the top's hold misses above;
-  its setup passes.
-* The project's own targets: 25 of 28 rows pass; the misses are slice 3's
-  clock pin (+49.8 ps from the top's mean, limit 47.2 ps), the spread over
-  the partitions' clock pins, and the top's port register spread.
+* Flat timing across the hierarchy: hold -0.2 ps at FF in function on 2
+  beat-bus endpoints into ``u_slice1`` (``held_data``, from the top's relay
+  flops) and -1.3 ps at FF in shift at ``u_axil_regs.rresp_error_q``, whose
+  input delay counts from a reference register that the flat session
+  chooses among the partitions' registers too. Its setup passes (+11.5 ps).
+  An integrator timing the strip flat should expect hold within a few
+  picoseconds of zero on the beat bus into the slices.
+* The project's own targets: 27 of 28 rows pass; the miss is the spread
+  over the partitions' clock pins (a row that cannot pass while the
+  per-partition rows, which add the views' insertion delay, do).
+* Flat timing of revision B: setup -111.4 ps into the search's
+  ``peak_margin`` register from the top's AXI4-Lite register
+  (``cfg_peak_margin``), a path that the search's revision-B view
+  understates; an integrator of revision B should time that input flat.
+* A clean build gives partition databases that pass every check but differ
+  from the recorded ones; the top has not been built on them.
