@@ -715,6 +715,10 @@ benches are the base benches with ``eco/revb_bench.patch``, which adds the
   P(peak 0) (one above is not possible at k = 0), and adjacent pairs at equal
   power and one below it, among them the cyclic neighbours of beams 0, 7, 24
   and 31. The case ``rounding`` follows, with ties on beam 0 in every slice.
+  Then ``margin0`` and ``margin7`` run again one snapshot at a time into an
+  idle engine, and the other margin (7 or 0) is written early, midway or late
+  in each compare. Every record must still be the one of the margin that the
+  search held at the last coarse power.
 * The other tests write random margins while traffic runs. Every snapshot in
   their cases therefore gives the same decision at every margin: its peaks
   are adjacent, equal in power, or more than 21 dB apart. In the ring case

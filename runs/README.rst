@@ -415,10 +415,15 @@ was tried with a directed test:
   core resets after each beat of a snapshot and up to two cycles later.
 - Revision B, search: ``coarse_last`` stuck at 1 as the enable of
   ``peak_margin`` (drawn in ``route_r9``'s run of revision B's top). The
-  benches change ``cfg_peak_margin`` only between snapshots, so a margin
-  register that loads every cycle holds the same value through the
-  compare. No test yet changes the margin while the compare runs; this
-  survivor wants one.
+  benches changed ``cfg_peak_margin`` only between snapshots, so a margin
+  register that loads every cycle held the same value through the
+  compare. The test ``revision`` now writes the other margin while the
+  compare runs, and the mutant is caught: ``signoff run
+  signoff/revb/bre_top.toml --only mutants`` gives mutant 109 "caught" by
+  ``test=revision,seed=21`` (control 18 of 20, from 17), with ``BENCH FAIL
+  record 43 beat 0`` (flag 0 where the margin held at the last coarse power
+  gives 1). The same mutation made by hand in a copy of revision B's RTL
+  fails the run at the same record.
 
 An earlier note here supposed that the sign-off command's Verilator build
 ran without ``--assert``. It does not: route_r8's gate-level runs of revision
