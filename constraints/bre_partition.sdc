@@ -25,10 +25,11 @@ set_timing_derate -late -cell_delay 1.10 [find_lib_cells */fakeram_256x128]
 # BOUNDARY
 set data_inputs [all_inputs -no_clocks]
 set data_outputs [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
-# Timing views are written without a driver on clk, because
-# write_timing_model would add its delay to every arc of the view.
+# Timing views are written without a boundary driver, because
+# write_timing_model would add its delay to every arc of the view. The view
+# session sets the data inputs' transitions itself.
 if {![info exists ::writing_views] || !$::writing_views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [find_ports clk]
 }
 set_load 10 $data_outputs

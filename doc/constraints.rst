@@ -84,8 +84,9 @@ the SDC as committed, one corner at a time.
 Top ports
 ---------
 
-Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output drives 10 fF.
-Delays count from the mean clock arrival at the registers.
+Every input is driven by ``BUFx2_ASAP7_75t_R`` (none in the session that
+writes the top's views) and every output drives 10 fF. Delays count from
+the mean clock arrival at the registers.
 
 .. list-table::
    :header-rows: 1
@@ -223,8 +224,11 @@ timing then passes is read in the run that follows.
 Partition inputs are driven by ``BUFx2_ASAP7_75t_R``, as at the top. Outputs
 drive 10 fF, which is a top buffer within about 50 um of the pin
 (9 fF of wire and its input pin). The partition's clock input gets the same
-driver, except when the SDC is read with ``::writing_views`` set to 1, since
-``write_timing_model`` would add that driver's delay to every arc of the view.
+driver. When the SDC is read with ``::writing_views`` set to 1, at the
+partitions and at the top, no input gets a driver, since
+``write_timing_model`` would add its delay to every arc of the view, and the
+view session sets the inputs' transitions itself (see Integration notes,
+Views).
 
 
 Synthesis target

@@ -273,6 +273,28 @@ timer ignored the wires, and the views of runs before ``route_r6`` carried
 cell delays only (the slice's insertion delay at SS read 222 ps instead of
 334 ps).
 
+``write_timing_model`` reads each input's setup and hold at one input
+transition and leaves the derates out. Measured on the databases of
+``route_r9`` (``runs/views_r9.rst``), that put revision B's search margin
+input (``cfg_peak_margin``, a delay cell on the pin at 256 ps) 112 ps on the
+optimistic side of flat timing, and left every partition input's hold at
+FF 5 to 20 ps short (14 ps at the median). The view session therefore writes the model at an input
+transition of 10 ps and then measures every data input's setup and hold
+again, derated as in the SDC, at 10, 40, 80, 160 and 320 ps. Each check is
+written as a table over the input transition
+(``constrained_pin_transition``), so the top reads it at the slew it drives.
+The view's transition limit is the kit's 320 ps, so the top's repair and
+sign-off hold the partitions' pins to it, as they hold the cells' pins.
+Before the tables are written, the session measures the checks once more
+without derates at 10 ps and stops if any differs from the model's own value
+by more than 0.5 ps. A check that no register gives (the top's reset pins,
+whose paths end at their synchronizers' asynchronous pins under a path
+delay) keeps the model's value, and the log lists it. The top's view has no
+checks on the AXI4-Lite inputs, whose registers run on the divided clock:
+the model writes none, and the session leaves its own measurements of them
+out of the view (124 on ``route_r9``'s top). Those ports are timed from the
+SDC.
+
 The PDK's extraction rules hold a single RC corner, so one extraction serves
 every corner and the three SPEF files are copies. The project's SDC files are
 Tcl that read the sign-off helper, which the SoC flow does not have, so
@@ -340,19 +362,21 @@ off in its base revision (``route_r9``). Revision B's top is not
 predated a revision-B file).
 ``signoff/pending`` holds each open row with its figure.
 
-* Flat timing across the hierarchy: hold -0.2 ps at FF in function on 2
+* Flat timing across the hierarchy: hold -0.2 ps at FF in both modes on 2
   beat-bus endpoints into ``u_slice1`` (``held_data``, from the top's relay
-  flops) and -1.3 ps at FF in shift at ``u_axil_regs.rresp_error_q``, whose
-  input delay counts from a reference register that the flat session
-  chooses among the partitions' registers too. Its setup passes (+11.5 ps).
-  An integrator timing the strip flat should expect hold within a few
-  picoseconds of zero on the beat bus into the slices.
+  flops). Its setup passes (+10.7 ps). The views of ``route_r9`` read these
+  paths 10 ps easier than flat timing; written the new way (see Views), they
+  read them 4 ps harder, so the top's hold stage repairs them in the next
+  build, which has not been made yet. The flat check now counts the top's
+  port delays from the register that the top's own sign-off chose, which
+  removed a -1.3 ps miss at ``u_axil_regs.rresp_error_q``.
 * The project's own targets: 27 of 28 rows pass; the miss is the spread
   over the partitions' clock pins (a row that cannot pass while the
   per-partition rows, which add the views' insertion delay, do).
 * Flat timing of revision B: setup -111.4 ps into the search's
   ``peak_margin`` register from the top's AXI4-Lite register
-  (``cfg_peak_margin``), a path that the search's revision-B view
-  understates; an integrator of revision B should time that input flat.
+  (``cfg_peak_margin``). The search's revision-B view written the new way
+  gives -107.2 ps at the top, so the top's flow and sign-off now see the
+  miss; revision B's top has not been rebuilt on those views.
 * A clean build gives partition databases that pass every check but differ
   from the recorded ones; the top has not been built on them.

@@ -20,6 +20,9 @@ set parasitics [dict create \
   bre_slice [setting FLAT_SLICE_SPEF $signoff_dir/bre_slice/parasitics/CORNER.spef] \
   bre_search [setting FLAT_SEARCH_SPEF $signoff_dir/bre_search/parasitics/CORNER.spef]]
 set out_dir [setting FLAT_OUT_DIR build/flat]
+# The top's own sign-off sessions, whose effective SDC names the reference
+# register of each mode and corner.
+set top_timing [setting FLAT_TOP_TIMING [file dirname [file dirname [dict get $netlists bre_top]]]/timing]
 set kit_dir [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]/lib/NLDM
 set lib_dir $out_dir/lib
 set corners {SS FF}
@@ -41,6 +44,13 @@ if {![info exists ::env(FLAT_SESSION)]} {
     foreach corner $corners {
       if {![file isfile [spef_of $level $corner]]} {
         lappend missing "$level $corner parasitics [spef_of $level $corner]"
+      }
+    }
+  }
+  foreach mode $modes {
+    foreach corner $corners {
+      if {![file isfile $top_timing/$mode/$corner/effective.sdc]} {
+        lappend missing "bre_top $mode $corner sign-off constraints $top_timing/$mode/$corner/effective.sdc"
       }
     }
   }
@@ -259,8 +269,37 @@ dict for {owner names} $owners {
 }
 
 # CONSTRAINTS
+# The top's port delays count from the register nearest the mean clock
+# arrival of the top's own registers. In this session the partitions'
+# registers would join that mean and move the reference (route_r9 read
+# s_axil_araddr[4] 1.3 ps short of hold at FF in shift), so each clock takes
+# the register that the top's sign-off chose in the same mode and corner.
+set handle [open $top_timing/$mode/$corner/effective.sdc]
+set references {}
+foreach line [split [read $handle] \n] {
+  if {[regexp {\-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{(\S+)\}\]} $line -> clock pin]} {
+    dict set references $clock $pin {}
+  }
+}
+close $handle
+set handle [open constraints/bre_top_$mode.sdc]
+set sdc [read $handle]
+close $handle
+foreach call [lsort -unique [regexp -all -inline {\[at_mean_arrival \S+\]} $sdc]] {
+  regexp {\[at_mean_arrival (\S+)\]} $call -> clock
+  if {![dict exists $references $clock] || [dict size [dict get $references $clock]] != 1} {
+    puts "flat_timing: the top's $mode $corner sign-off names no single reference register for $clock"
+    exit 1
+  }
+  set pin [dict keys [dict get $references $clock]]
+  set sdc [string map [list $call "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $sdc]
+  puts "reference register of $clock: $pin"
+}
+set handle [open $report_dir/bre_top_$mode.sdc w]
+puts -nonewline $handle $sdc
+close $handle
 set ::clock_tree_built 1
-source constraints/bre_top_$mode.sdc
+source $report_dir/bre_top_$mode.sdc
 
 # UNTIMED ENDPOINTS
 sta::redirect_string_begin

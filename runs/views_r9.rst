@@ -1,0 +1,163 @@
+Run views_r9: the partitions' timing views measured again on route_r9's databases
+================================================================================
+
+Flat timing of ``route_r9`` failed where the top's own sign-off passed: hold
+-0.2 ps at FF on the beat bus into ``u_slice1``, and in revision B setup
+-111.4 ps into the search's ``peak_margin`` register from the top's
+AXI4-Lite register. Both paths end inside a partition, so the top reads them
+through the partition's timing view. This run finds why the views read them
+short, changes how the views are written (``flow/views.tcl``), and re-times
+both tops of ``route_r9`` on views written the new way from the same
+databases. No layout was rebuilt. Session 12.
+
+Cause
+-----
+
+The search's revision-B view gives ``cfg_peak_margin[1]`` a setup of
+108.9 ps (falling data). At the top the pin sees a 256 ps transition (a
+``BUFx4`` that the touchup put on 42 fF of wire), and the first cell behind
+the pin is a hold delay cell, ``hold7969`` (``HB4xp67``), whose delay grows
+from 119 ps to about 200 ps at that slew. Read flat, the same check comes to
+about 225 ps:
+
+.. code-block:: text
+
+   flat, func SS   touchup_slew14401/Y (BUFx4)        152.9  1120.7 v
+                   u_search/hold7969/Y (HB4xp67)       277.4  1398.1 v
+                   u_search/revb_cell_412/Y (OA211x2)   68.8  1466.9 v
+                   ...                                      -111.4 slack
+   top, func SS    u_search/cfg_peak_margin[1]          75.0  1195.7 v
+                   library setup time                 -108.9  1200.5
+                                                               4.9 slack
+
+``write_timing_model`` writes each input's setup and hold as one scalar,
+read at the transition that the view session gives the pin (the SDC's
+``BUFx2`` driver, about 6 to 12 ps), and it leaves the SDC's derates out of
+the path delays (a known limit of the command; OpenROAD issue 4359,
+"write_timing_model doesn't consider set_timing_derate"). With the derates
+left in, the hold of the search's ``cmd_valid`` at FF comes to 97.8 ps
+against the model's 83.4 ps.
+
+Fix
+---
+
+The views session now writes the model at an input transition of 10 ps, with
+no driver on any input (both SDC files skip the driver when
+``::writing_views`` is set), then measures every data input's setup and
+hold again from its worst register paths, derated as in the SDC, at 10, 40,
+80, 160 and 320 ps of input transition. Each check is written as a table
+over ``constrained_pin_transition``. The view takes the kit's 320 ps as its
+transition limit (``default_max_transition``), so the top's repair and
+sign-off now check the partitions' pins too. The session measures the checks
+once more without derates at 10 ps and stops when one differs from the
+model's scalar by more than 0.5 ps; with the derates left in on purpose, it
+stopped on the search's ``cmd_valid`` as above.
+
+Change of the checks, new view less old view at the model's transition
+(10 ps) and at 160 ps, over every data input (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - setup at 10 ps
+     - setup at 160 ps
+     - hold at 10 ps
+   * - slice, slow
+     - +5.6 to +27.3
+     - +54.7 to +81.9
+     - +22.3 to +35.7
+   * - slice, fast
+     - +8.0 to +20.1
+     - +31.0 to +62.8
+     - +12.3 to +18.5
+   * - search, slow
+     - +7.7 to +51.1
+     - +52.8 to +94.1
+     - +9.9 to +37.6
+   * - search, fast
+     - +8.4 to +32.7
+     - +31.6 to +71.1
+     - +5.3 to +20.0
+
+Both tops re-timed
+------------------
+
+Each top's sign-off database and SPEF of ``route_r9`` were timed in function
+mode with the new views in place of the old (an OpenSTA session per corner,
+not the sign-off command):
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - views
+     - setup, SS
+     - hold, FF
+     - slew over 320 ps
+   * - base
+     - old (sign-off)
+     - +10.7
+     - +6.0
+     - 0
+   * - base
+     - new
+     - +10.7
+     - -4.3 (126 endpoints, ``u_slice1/wr_data``)
+     - 0
+   * - revision B
+     - old (sign-off)
+     - +4.9
+     - +10.0
+     - 1
+   * - revision B
+     - new
+     - -107.2 (``u_search/cfg_peak_margin[1]``), -38.4 (``[0]``)
+     - -4.3 (126 endpoints)
+     - 2 (``search_part[3][48]/D``, and ``u_slice3/part_beam[0]`` at 338.9 ps)
+
+The new views read the beat bus into ``u_slice1`` about 4 ps harder than flat
+timing does (-4.3 ps against -0.2 ps), and the revision-B margin input
+within 4 ps of it (-107.2 against -111.4 ps). The top's hold stage repairs
+to a 10 ps margin on these views, so the base top's next build should repair
+the beat bus.
+
+Revision B's margin input is not repaired by sizing alone. Sized in the same
+session, the touchup's ``BUFx4`` gave -58.0 ps as ``BUFx6f``, -41.7 ps as
+``BUFx12f`` and -47.8 ps as ``BUFx16f``, and with the inverter before it in
+LVT as well -55.1 ps; the 42 fF wire alone adds 65 ps and a 200 ps
+transition at the pin. The path wants a repeater on that wire, which the
+frozen touchup does not place yet, or a shorter chain of delay cells behind
+the search's pin.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` now takes each clock's reference register from
+the top's own sign-off run of the same mode and corner (its effective SDC).
+Before, the flat session picked the register nearest the mean of every
+register, the partitions' included, and read ``s_axil_araddr[4]`` to
+``u_axil_regs.rresp_error_q`` 1.3 ps short of hold at FF in shift. On
+``route_r9``'s base the check now gives:
+
+.. code-block:: text
+
+   mode   corner  setup WNS  hold WNS  count  result
+   func   SS           10.7      24.6      0  PASS
+   func   FF          207.2      -0.2      2  FAIL
+   shift  SS         5605.6      24.6      0  PASS
+   shift  FF         5787.2      -0.2      2  FAIL
+
+Not done
+--------
+
+* No level was rebuilt on the new views. The change re-keys every stage of
+  every level (the partitions' SDC changed), so the next full build takes
+  them; the release run of this session was started from ``9a12f01``,
+  before them.
+* The top's own view was written the new way on ``route_r9``'s top at FF
+  only; see the log line quoted in the closing section once it ends.
+* The views' clock input still has an ideal transition: the slices' clock
+  pins see 37 to 146 ps at FF at the top, which delays the slice's internal
+  clock by 1.5 to 4.0 ps (a trial at 37 and 140 ps). The views leave that
+  out, on the optimistic side for hold.
