@@ -352,6 +352,26 @@ at FF). Overflow is the total of global routing with a layer adjustment of
      - 0 (224 of 1,120 windows)
      - 96,081
      - `route_r9.rst`
+   * - ``views_r9``
+     - ``bre_top``
+     - ``route_r9``'s sign-off database re-timed on partition views written the new way (no build; OpenSTA, function mode)
+     - +10.7
+     - 0
+     - -4.3 (FF, 126 endpoints)
+     - 0
+     - not run
+     - 96,080
+     - `views_r9.rst`
+   * - ``views_r9``
+     - ``bre_top`` revision B
+     - as above, on revision B's views
+     - -107.2
+     - -0.15
+     - -4.3 (FF, 126 endpoints)
+     - 0
+     - not run
+     - 96,081
+     - `views_r9.rst`
 
 Partition areas include their four SRAMs (5,618 um2), and the top's includes
 its five partitions as blocks (91,408 um2).

@@ -156,7 +156,11 @@ Not done
   them; the release run of this session was started from ``9a12f01``,
   before them.
 * The top's own view was written the new way on ``route_r9``'s top at FF
-  only; see the log line quoted in the closing section once it ends.
+  only: 2,088 checks written as tables, 4 kept from the model (the setup of
+  ``rst_n`` and ``axil_rst_n``, whose paths end under a path delay), and 124
+  measured on the AXI4-Lite inputs left out, since the model holds no check
+  for them (their registers run on the divided clock). The slow and typical
+  views of the top, and the partitions' typical views, were not written.
 * The views' clock input still has an ideal transition: the slices' clock
   pins see 37 to 146 ps at FF at the top, which delays the slice's internal
   clock by 1.5 to 4.0 ps (a trial at 37 and 140 ps). The views leave that
