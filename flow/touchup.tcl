@@ -6,6 +6,10 @@ set touchup_input eco.odb
 if {[info exists ::env(TOUCHUP_INPUT)]} {
   set touchup_input $::env(TOUCHUP_INPUT)
 }
+set pass 1
+if {[info exists ::env(TOUCHUP_PASS)]} {
+  set pass $::env(TOUCHUP_PASS)
+}
 read_db $::env(BUILD_DIR)/$touchup_input
 source flow/corners.tcl
 read_repair_corners
@@ -162,15 +166,25 @@ proc fits_in_place {inst master_name} {
 }
 
 # A cell may be sized only off the clock network: registers, clock gates and
-# any cell with a pin on a clock stay as they are, so the clock tree and its
-# loads are untouched.
+# any cell with a pin on a clock net stay as they are, so the clock tree and
+# its loads are untouched. The timer's is_clock property reads 0 on the
+# tree's buffers, and a trial on views_r9's views sized two of them for
+# setup, so the nets' signal type decides.
+proc on_clock_net {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    return [get_property $pin is_clock]
+  }
+  set net [$iterm getNet]
+  return [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}]
+}
 proc sizable {cell} {
   set inst [sta::sta_to_db_inst $cell]
   if {[[$inst getMaster] isSequential] || [$inst isDoNotTouch]} {
     return 0
   }
   foreach pin [get_pins -of_objects $cell] {
-    if {[get_property $pin is_clock]} {
+    if {[on_clock_net $pin]} {
       return 0
     }
   }
@@ -263,7 +277,7 @@ for {set round 0} {$round < 6} {incr round} {
     foreach pin $loads {
       set net [get_nets -of_objects $pin]
       set driver [get_pins -of_objects $net -filter "direction == output"]
-      if {[get_property $driver is_clock]} {
+      if {[on_clock_net $driver]} {
         dict set slew_left [get_full_name $pin] "on the clock network"
         continue
       }
@@ -346,7 +360,7 @@ for {set round 0} {$round < 4} {incr round} {
     set worst [worst_setup]
     set candidates {}
     foreach pin $pins {
-      if {[get_property $pin is_port] || [get_property $pin direction] ne "output" || [get_property $pin is_clock]} {
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output" || [on_clock_net $pin]} {
         continue
       }
       set cell [get_cells -of_objects $pin]
@@ -387,6 +401,10 @@ dict for {name reason} $setup_left {
 }
 touchup_reports "after sizing, extracted wires on unchanged nets"
 file delete $spef $build/touchup_kept.spef
+if {$pass > 1 && ![dict size $resized] && !$slew_buffers} {
+  utl::report "touchup: pass $pass changed nothing, touchup.odb stays as routed"
+  exit 0
+}
 
 # LEGALIZATION
 # Only the changed cells move. Taps and endcaps stay locked with the rest.

@@ -122,13 +122,60 @@ within 4 ps of it (-107.2 against -111.4 ps). The top's hold stage repairs
 to a 10 ps margin on these views, so the base top's next build should repair
 the beat bus.
 
+The top's hold stage was run on the new views from ``route_r9``'s database
+after its second clock pass (steps ``func``, ``shift`` and ``repair``, placed
+but not routed): 528 and 585 endpoints under its 10 ps margin at FF in
+function and shift (327 and 384 on the old views), 598 delay cells (397),
+none left for want of setup room.
+
 Revision B's margin input is not repaired by sizing alone. Sized in the same
 session, the touchup's ``BUFx4`` gave -58.0 ps as ``BUFx6f``, -41.7 ps as
 ``BUFx12f`` and -47.8 ps as ``BUFx16f``, and with the inverter before it in
 LVT as well -55.1 ps; the 42 fF wire alone adds 65 ps and a 200 ps
-transition at the pin. The path wants a repeater on that wire, which the
-frozen touchup does not place yet, or a shorter chain of delay cells behind
-the search's pin.
+transition at the pin.
+
+Touchup, second pass
+--------------------
+
+The touchup of ``route_r9``'s revision-B top (its routed ``touchup.odb``)
+was run once more on the new views, reading its own extraction
+(``TOUCHUP_PASS=2``, 4 threads, routed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first pass (``route_r9``)
+     - second pass
+   * - ``search_part[3][48]/D`` slew
+     - 387 ps after routing
+     - buffered (one ``BUFx4`` half-way from ``u_slice3``), not over the
+       limit after routing
+   * - ``u_search/cfg_peak_margin[1]`` setup, SS
+     - -135.6 ps on extraction
+     - -85.6 ps after routing (its buffer sized to ``BUFx6f``, as far as
+       the frozen placement lets it grow)
+   * - ``u_search/cfg_peak_margin[0]`` setup, SS
+     - -66.8 ps
+     - -19.4 ps
+   * - pins over 320 ps after routing
+     - 1
+     - 1 (``u_slice3/scan_in[6]`` at 335.6 ps, a partition pin that the old
+       views left unchecked and the second pass's routing moved)
+
+A first trial of the second pass sized three clock-tree buffers for setup
+(``clk_step6427``, ``clk_step6782`` and ``clkbuf_leaf_15_clk_gated_2``),
+which the touchup means never to do: the timer's ``is_clock`` reads 0 on
+them. The touchup now takes a cell with a pin on a clock net (the database's
+signal type) as not sizable, and the run in the table sized none. A repeater half-way along the margin input's wire,
+tried in the same session on placement estimates, gained 15 to 32 ps, so the
+frozen top cannot close this input by buffering either. The input comes
+from an AXI4-Lite register whose divided clock reaches it 216 ps after the
+search's registers get theirs (822 ps against 606 ps at SS, flat), and the
+search holds two delay cells behind the pin (387 ps at SS) for the 25 ps
+input budget; the partition budget can only be tightened, so a fix belongs
+in the base's clock tree (the divided clock's registers against the
+search's) and is left open.
 
 Flat timing
 -----------
