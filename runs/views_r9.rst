@@ -171,11 +171,17 @@ signal type) as not sizable, and the run in the table sized none. A repeater hal
 tried in the same session on placement estimates, gained 15 to 32 ps, so the
 frozen top cannot close this input by buffering either. The input comes
 from an AXI4-Lite register whose divided clock reaches it 216 ps after the
-search's registers get theirs (822 ps against 606 ps at SS, flat), and the
-search holds two delay cells behind the pin (387 ps at SS) for the 25 ps
-input budget; the partition budget can only be tightened, so a fix belongs
-in the base's clock tree (the divided clock's registers against the
-search's) and is left open.
+search's margin register gets its clock (822 ps late-derated against 606 ps
+early-derated at SS, flat), and the search holds two delay cells behind the
+pin (387 ps at SS) for the 25 ps minimum input budget, which the sign-off
+command lets a configuration tighten only. The top's tree stage puts each
+partition's pin plus its view's largest insertion delay (the search's
+389 ps, its latest register) on the top registers' mean (754.7 ps), while
+the port budgets count from the partition registers' mean, so the search's
+registers come early by about the spread of its own tree. Aligning the
+partitions on their mean instead moves every path between the top and the
+partitions, the beat bus's hold among them, and wants a run of its own; the
+margin input of revision B stays open until then.
 
 Flat timing
 -----------
