@@ -183,6 +183,33 @@ partitions on their mean instead moves every path between the top and the
 partitions, the beat bus's hold among them, and wants a run of its own; the
 margin input of revision B stays open until then.
 
+Measured for that run, at SS with each partition's own database and an
+ideal clock at its pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - registers' mean insertion
+     - view's largest (aligned on)
+     - registers early by
+   * - ``bre_slice``
+     - 290.1 ps
+     - 326.7 ps
+     - 36.6 ps
+   * - ``bre_search``
+     - 281.0 ps
+     - 389.2 ps
+     - 108.2 ps
+
+On ``route_r9``'s base top with the new views, the worst setup through the
+outputs is +519.9 ps for the search and +364.5 ps for the slices
+(``u_slice3``) at SS, so later partition clocks cost no setup there. The
+input pins that a later partition clock would push under the hold
+stage's 10 ps margin at FF (about 65 ps for the search and 22 ps for the
+slices at FF) number 36 on the search and 527, 313 and 449 on slices 1 to 3,
+so aligning the slices too would roughly triple the top's hold cells.
+
 Flat timing
 -----------
 
