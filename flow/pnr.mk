@@ -122,28 +122,18 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb FORCE
 # The touchup reads the recipe's first prerequisite (TOUCHUP_INPUT), which is
 # set here and not exported, since a target-specific export reaches the
 # partitions' sub-makes under the top's revision B.
-# A second pass reads the first one's routed database with its extraction,
-# since the first decides on placement estimates for the nets that it
-# changes, and its router can reroute a neighbour: route_r9's revision-B top
-# left the touchup with a pin at 387 ps, which a second pass buffered. The
-# second pass ends without routing when it changes nothing.
 # usage: $(call touchup_stage,OUTPUT,INPUTS) with the input database first
 touchup_stage = mkdir -p $(BUILD_DIR)/logs && \
   $(STAGE) $(BUILD_DIR)/touchup.key $(1) "$(SETTINGS)" flow/touchup.tcl eco/eco_route.tcl $(2) -- \
     sh -c 'cp flow/touchup.tcl $(BUILD_DIR)/logs/touchup.tcl && cp eco/eco_route.tcl $(BUILD_DIR)/logs/touchup_route.tcl && \
-      for pass in 1 2; do \
-        input=$(notdir $<); name=touchup; \
-        if test $$pass -eq 2; then input=touchup.odb; name=touchup_2; fi; \
-        rm -f $(BUILD_DIR)/touchup_unrouted.txt; log=$(BUILD_DIR)/logs/$$name.log; \
-        TOUCHUP_INPUT=$$input TOUCHUP_PASS=$$pass $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
-          $(BUILD_DIR)/logs/touchup.tcl > $$log 2>&1; status=$$?; \
-        for attempt in 2 3; do \
-          test $$status -eq 3 || break; \
-          log=$(BUILD_DIR)/logs/$${name}_route_$$attempt.log; \
-          ROUTE_NAME=touchup $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(BUILD_DIR)/logs/touchup_route.tcl > $$log 2>&1; status=$$?; \
-        done; \
-        test $$status -eq 0 || { tail -n 20 $$log; exit 1; }; \
-      done'
+      rm -f $(BUILD_DIR)/touchup_unrouted.txt && log=$(BUILD_DIR)/logs/touchup.log && \
+      TOUCHUP_INPUT=$(notdir $<) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(BUILD_DIR)/logs/touchup.tcl > $$log 2>&1; status=$$?; \
+      for attempt in 2 3; do \
+        test $$status -eq 3 || break; \
+        log=$(BUILD_DIR)/logs/touchup_route_$$attempt.log; \
+        ROUTE_NAME=touchup $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(BUILD_DIR)/logs/touchup_route.tcl > $$log 2>&1; status=$$?; \
+      done; \
+      test $$status -eq 0 || { tail -n 20 $$log; exit 1; }'
 
 # routing sessions keep every unchanged net's wire; a session that ends with
 # code 3 has named a cell whose nets the next one routes afresh

@@ -6,10 +6,6 @@ set touchup_input eco.odb
 if {[info exists ::env(TOUCHUP_INPUT)]} {
   set touchup_input $::env(TOUCHUP_INPUT)
 }
-set pass 1
-if {[info exists ::env(TOUCHUP_PASS)]} {
-  set pass $::env(TOUCHUP_PASS)
-}
 read_db $::env(BUILD_DIR)/$touchup_input
 source flow/corners.tcl
 read_repair_corners
@@ -168,7 +164,7 @@ proc fits_in_place {inst master_name} {
 # A cell may be sized only off the clock network: registers, clock gates and
 # any cell with a pin on a clock net stay as they are, so the clock tree and
 # its loads are untouched. The timer's is_clock property reads 0 on the
-# tree's buffers, and a trial on views_r9's views sized two of them for
+# tree's buffers, and a trial on views_r9's views sized three of them for
 # setup, so the nets' signal type decides.
 proc on_clock_net {pin} {
   set iterm [sta::sta_to_db_pin $pin]
@@ -401,10 +397,6 @@ dict for {name reason} $setup_left {
 }
 touchup_reports "after sizing, extracted wires on unchanged nets"
 file delete $spef $build/touchup_kept.spef
-if {$pass > 1 && ![dict size $resized] && !$slew_buffers} {
-  utl::report "touchup: pass $pass changed nothing, touchup.odb stays as routed"
-  exit 0
-}
 
 # LEGALIZATION
 # Only the changed cells move. Taps and endcaps stay locked with the rest.

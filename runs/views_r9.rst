@@ -134,8 +134,8 @@ session, the touchup's ``BUFx4`` gave -58.0 ps as ``BUFx6f``, -41.7 ps as
 LVT as well -55.1 ps; the 42 fF wire alone adds 65 ps and a 200 ps
 transition at the pin.
 
-Touchup, second pass
---------------------
+Touchup, second pass (tried, taken out)
+---------------------------------------
 
 The touchup of ``route_r9``'s revision-B top (its routed ``touchup.odb``)
 was run once more on the new views, reading its own extraction
@@ -162,6 +162,21 @@ was run once more on the new views, reading its own extraction
      - 1
      - 1 (``u_slice3/scan_in[6]`` at 335.6 ps, a partition pin that the old
        views left unchecked and the second pass's routing moved)
+
+The base top was then taken through the same two passes from
+``route_r9``'s ECO-stage database on the new views (``make`` on a scratch
+folder, 4 threads). After the first pass's routing, seven partition input
+pins were over the 320 ps limit that the new views put on them (up to
+414.7 ps at ``u_slice3/zoom_peak0_h[1]``, and ``cfg_peak_margin[0]`` to
+``[2]``), after slew buffers that placement estimates had read inside it;
+the old views set no limit there, so no run before this one checked those
+pins. The second pass buffered most of them, but its own routing left
+``u_slice3/scan_in[4]`` at 627.9 ps and ``u_slice2/scan_in[5]`` at
+406.5 ps, and the worst setup of its session at -53.1 ps against -23.5 ps
+after the first. The second pass was therefore taken out of the flow again
+(the touchup runs once, as before), and the run was stopped ahead of the
+hold stage. The touchup's incremental routing, which reroutes unchanged
+nets beside the changed ones, is left open.
 
 A first trial of the second pass sized three clock-tree buffers for setup
 (``clk_step6427``, ``clk_step6782`` and ``clkbuf_leaf_15_clk_gated_2``),
