@@ -372,6 +372,46 @@ at FF). Overflow is the total of global routing with a layer adjustment of
      - not run
      - 96,081
      - `views_r9.rst`
+   * - ``release_r1``
+     - ``bre_slice``
+     - clean ``make signoff`` of ``9a12f01``; ``SIGNOFF PASS``
+     - +16.8
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 8,656
+     - `release_r1.rst`
+   * - ``release_r1``
+     - ``bre_search``
+     - as above; ``SIGNOFF FAIL``, record only (setup +39.5 ps against +20.3 ps recorded)
+     - +39.5
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 9,308
+     - `release_r1.rst`
+   * - ``release_r1``
+     - ``bre_slice`` revision B
+     - as above; ``SIGNOFF PASS``
+     - +16.6
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 8,668
+     - `release_r1.rst`
+   * - ``release_r1``
+     - ``bre_search`` revision B
+     - as above; ``SIGNOFF PASS``
+     - +28.4
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 9,333
+     - `release_r1.rst`
 
 Partition areas include their four SRAMs (5,618 um2), and the top's includes
 its five partitions as blocks (91,408 um2).

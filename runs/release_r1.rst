@@ -1,0 +1,82 @@
+Run release_r1: one make signoff from a clean checkout of 9a12f01
+==================================================================
+
+``make signoff`` was started on a fresh clone of commit ``9a12f01`` with an
+empty ``build/`` (a folder of its own under ``/var/cache``), at 08:40 in
+session 12. It builds both revisions of every level side by side and signs
+each off with the sign-off command. The session ends before the target
+does: the figures below are those its jobs had written when the session
+landed, and the jobs still running were stopped with it. Commit ``9a12f01``
+predates this session's changes to the views and the touchup
+(``views_r9.rst``), so its tops are timed on views that ``views_r9`` found
+optimistic.
+
+Timeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - job
+     - ended
+     - result
+   * - synthesis of both partitions, strip
+     - 08:40
+     - slice 141.696 x 127.44 um, as in ``route_r7``
+   * - ``bre_slice`` layout
+     - 09:18
+     - built
+   * - ``bre_search`` layout
+     - 09:50
+     - built
+   * - sign-off of both base partitions
+     - 10:32
+     - ``SIGNOFF PASS bre_slice: 28 passed``; ``SIGNOFF FAIL bre_search
+       (not signed off): 27 passed; failed: record``
+   * - revision B of both partitions, built and signed off
+     - 11:27
+     - ``SIGNOFF PASS bre_slice-revb: 29 passed``; ``SIGNOFF PASS
+       bre_search-revb: 29 passed``
+   * - ``bre_top`` layout
+     - 11:51
+     - built; the flow's own final report shows ``search_part[3][5]/D`` at
+       388.98 ps (limit 320 ps)
+
+Partitions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup, SS (ps)
+     - hold (ps)
+     - power (mW)
+     - against the record
+   * - ``bre_slice``
+     - +16.8
+     - +14.6
+     - 23.0
+     - every figure as recorded (the database repeats ``route_r6``'s)
+   * - ``bre_search``
+     - +39.5
+     - +7.6
+     - 16.6
+     - setup outside 2% of the period of ``route_r6``'s +20.3 ps
+   * - ``bre_slice-revb``
+     - +16.6
+     - +14.6
+     - 23.0
+     - within
+   * - ``bre_search-revb``
+     - +28.4
+     - +7.5
+     - 16.6
+     - within
+
+The slice's final database is byte for byte the one of ``route_r6``. The
+search's differs, as the clean build of ``route_r9`` did, because commit
+``3070b83`` keeps the old guides of nets whose cells the touchup only sized;
+its one failing item is the record. Its setup and hold figures were then
+recorded from this run (``signoff run signoff/bre_search.toml --only slack
+--record``, commit ``c274882``).

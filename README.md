@@ -15,40 +15,38 @@ the mirrored slices 2 and 3; picture by `flow/finish.tcl`, reduced).*
 
 ## Status
 
-`bre_top` is signed off: `SIGNOFF PASS bre_top: 29 passed` in run
-`route_r9` (see `runs/route_r9.rst`), recorded with `--record` in commit
-`49635d7`. The top was rebuilt from `route_r8`'s routed database with the
-hold stage's fixes (commits `bd0849c` and `92c0c04`) through the flow of
-commit `dd4e62e`, on the partitions of `route_r6`: setup +10.7 ps, hold
-+6.0 ps, every clock and electrical item, DRC, LVS, equivalence, IR
-(1.38%) and power (127.3 mW) pass.
+Session 12 ran one `make signoff` from a clean checkout of commit
+`9a12f01` (run `release_r1`, see `runs/release_r1.rst`). Its partitions
+came out signed off except for one record figure: `SIGNOFF PASS
+bre_slice: 28 passed` (the database repeats `route_r6`'s byte for byte),
+`SIGNOFF FAIL bre_search (not signed off): 27 passed; failed: record`
+(setup +39.5 ps against the recorded +20.3 ps; the figure was recorded
+from this run afterwards, commit `c274882`), `SIGNOFF PASS
+bre_slice-revb: 29 passed` and `SIGNOFF PASS bre_search-revb: 29
+passed`. Its base top was built by 11:51; the flow's own report on it
+shows one pin over the slew limit (`search_part[3][5]/D`, 389 ps, as
+revision B's top of `route_r9` had), and its sign-off and revision B's top
+had not ended when this status was written.
 
-Partition figures are from run `route_r6` (see `runs/route_r6.rst`), a clean
-rebuild on the flow of commit `d5371fb`, recorded with `--record` in commit
-`7d5f8e1`: `SIGNOFF PASS bre_slice: 28 passed` and `SIGNOFF PASS
-bre_search: 28 passed`. Revision B: `SIGNOFF PASS bre_slice-revb: 29
-passed` (`route_r8`, same database since) and `SIGNOFF PASS
-bre_search-revb: 29 passed` (`route_r9`, rebuilt with the frozen touchup).
-Revision B's top was rebuilt with the frozen touchup (15 cells added or
-moved against the base, limit 100) and signed off in `route_r9`:
-`SIGNOFF FAIL bre_top-revb (not signed off): 28 passed; failed:
-electrical, levels`. Setup +4.9 ps, hold +10.0 ps, frozen placement,
-gate-level runs and clocks pass. One pin is over the slew limit
-(`search_part[3][48]/D`, 387 ps against 320 ps, on a net that the
-touchup's router rerouted), and the slice's revision-B report predated the
-peak rule patch's new file in `build/revb/rtl`; the slice's run was then
-repeated (`SIGNOFF PASS bre_slice-revb: 29 passed`), and `signoff run
---only levels` on revision B's top then passed.
+The last signed-off top is run `route_r9`'s: `SIGNOFF PASS bre_top: 29
+passed`, recorded with `--record` in commit `49635d7` (setup +10.7 ps,
+hold +6.0 ps, IR 1.38%, power 127.3 mW). Revision B's top of `route_r9` is
+not signed off (`SIGNOFF FAIL bre_top-revb: 28 passed; failed:
+electrical, levels`).
 
-A clean build of both partitions with this session's flow, signed off
-from scratch folders: slice `SIGNOFF PASS`, 29 passed; search 28 passed
-once a net whose cells were only sized kept its old guides (commit
-`3070b83`), with only the record check failing, which had no row for the
-scratch configuration's name. Its databases differ from the recorded ones
-(the search's setup slack +40.7 ps against +20.3 ps), and the top has not
-been built on them. No signed-off database was built with
-commit `3070b83`, which re-keys every level's touchup: a build of this
-commit differs from the figures below.
+After `9a12f01` this session found that the partitions' timing views were
+optimistic (run `views_r9`, `runs/views_r9.rst`): `write_timing_model`
+leaves the derates out and reads each input check at one slew, so the views
+read revision B's search margin input 112 ps short of flat timing and every
+partition input's hold at FF 5 to 20 ps short. The views are now written
+with each data input's setup and hold measured again, derated, as tables
+over the input transition, and with the kit's 320 ps transition limit on
+the partitions' pins (commit `872cfaa`). Re-timed on such views, `route_r9`'s
+base top reads hold -4.3 ps at FF on 126 beat-bus pins into `u_slice1`
+(setup unchanged, +10.7 ps) and its revision B setup -107.2 ps at the
+margin input. No level has been built on them yet: the change re-keys every
+stage, and `release_r1` predates it, so none of the signed-off databases
+and none of `release_r1`'s tops carries it.
 Figures that touch the SRAM rest on its typical-only view and are
 estimates.
 
@@ -60,7 +58,7 @@ specification, RTL freeze).
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock 943 ps at SS | setup slack >= 0 | slice +16.8 ps, search +20.3 ps (`route_r6`); top +10.7 ps (`route_r9`) | `route_r6`, `route_r9` |
-| hold, every corner | slack >= 0 | slice +14.6 ps, search +11.0 ps (`route_r6`); top +6.0 ps (FF, shift) | `route_r6`, `route_r9` |
+| hold, every corner | slack >= 0 | slice +14.6 ps, search +11.0 ps (`route_r6`); top +6.0 ps (FF, shift), -4.3 ps on the new views (`views_r9`) | `route_r6`, `route_r9` |
 | snapshot period | at most 530 cycles | 529 cycles | bench `test=workload` |
 | coarse-to-zoom turnaround | at most 18 cycles | 15 | `make turnaround` |
 | partition die | slice 18,250 um2, search 20,350 um2 | 18,058 um2 and 20,040 um2 | `route_r6` |
@@ -71,7 +69,7 @@ specification, RTL freeze).
 | clock spread at port registers | 5% of the period (47.15 ps) | slice 30.8 ps, search 35.2 ps, top 35.0 ps | `route_r6`, `route_r9` |
 | power (workload, TT) | | slice 23.0 mW, search 16.6 mW, top 127.3 mW (108.6 mW of it in the partitions) | `route_r6`, `route_r9` |
 | scan chains | 8 per level, each shifting end to end | all pass on `route_r9`'s top and `route_r6`'s partitions | `make scan_shift` |
-| flat timing | setup and hold >= 0 across the hierarchy | setup +11.5 ps; hold -0.2 ps at FF in function (beat bus into `u_slice1`) and -1.3 ps at FF in shift (`u_axil_regs.rresp_error_q`), open | `route_r9` |
+| flat timing | setup and hold >= 0 across the hierarchy | setup +10.7 ps; hold -0.2 ps at FF in both modes (beat bus into `u_slice1`), open | `route_r9`, `views_r9` |
 | ECO cells (revision B) | 300 per partition, 100 at the top | slice 128, search 245, top 15 added or moved (`make targets`) | `route_r8`, `route_r9` |
 | revision B sign-off | SIGNOFF PASS | slice and search pass (setup +16.6 and +20.2 ps, hold +14.6 and +10.9 ps); top fails on 1 slew pin (387 ps) and the levels item (setup +4.9 ps, hold +10.0 ps) | `route_r8`, `route_r9` |
 
@@ -89,7 +87,8 @@ Closed:
 - `bre_slice` and `bre_search` signed off on a clean rebuild (`route_r6`),
   with timing views that carry their wires. The search's port registers are
   balanced on global routes, and a touchup stage closes the last setup and
-  slew misses without rerouting unchanged nets.
+  slew misses, routing only the nets it changes (its detailed router can
+  still move a neighbour).
 - Revision B of both partitions signed off (`SIGNOFF PASS bre_slice-revb`
   and `bre_search-revb`, `route_r6`, recorded).
 - `bre_top` signed off (`SIGNOFF PASS bre_top: 29 passed`, `route_r9`,
@@ -108,36 +107,45 @@ Closed:
   built on `route_r8`'s databases, and again for both revisions of the top
   and the search in `route_r9` (`build/handoff`, not committed);
   integration notes (`doc/integration.rst`).
+- Timing views that carry the derates and the input transition (tables
+  over 10 to 320 ps, written and checked against the model by
+  `flow/views.tcl`, `views_r9`), and flat timing that counts the top's
+  port delays from the register the top's own sign-off chose.
+- A clean `make signoff` (`release_r1`) rebuilt both partitions of both
+  revisions and signed them off (the search's record figure aside).
 - Own checks, each seen to fail once (see `runs/README.rst`).
 
 Open (figures on `signoff/pending`):
 
+- No level has been built on this session's views (`views_r9`). On them
+  the top must hold the partitions' input pins to 320 ps: a trial from
+  `route_r9`'s ECO-stage database left seven of them over after the
+  touchup's routing (up to 414.7 ps), and a second touchup pass, tried and
+  taken out again, buffered them but its own routing left another at
+  627.9 ps. The touchup's incremental routing reroutes unchanged nets
+  beside its changes; no stage after it repairs slew.
 - `bre_top-revb` (`route_r9`): one pin 387 ps over the 320 ps slew limit
-  (`search_part[3][48]/D`, driven directly by `u_slice3`), on a net that
-  the touchup's detailed router rerouted beside its own changes; no stage
-  after the touchup repairs slew. The levels item failed on the slice's
-  older revision-B report and needs a new run of the top.
-- Flat timing: hold -0.2 ps at FF in function on 2 beat-bus endpoints
-  into `u_slice1`, and -1.3 ps at FF in shift at an AXI4-Lite register
-  whose input delay counts from a reference register that the flat
-  session chooses among the partitions' registers too. Setup passes.
+  (`search_part[3][48]/D`), and the levels item, which needs a new run of
+  the top. On the new views its margin input (`cfg_peak_margin[1]`) also
+  reads -107.2 ps of setup (flat timing -111.4 ps), which the frozen top
+  cannot close by sizing (-85.6 ps at best) or a repeater (15 to 32 ps
+  gained). The tree stage aligns each partition on its latest register,
+  while the port budgets count from the registers' mean, so the search's
+  registers come 108 ps early; aligning on the mean is the fix in view and
+  wants a build of its own.
+- Flat timing: hold -0.2 ps at FF in both modes on 2 beat-bus endpoints
+  into `u_slice1`, which the new views read 4 ps harder, so the top's hold
+  stage should repair them in the next build. Setup passes.
 - One `make targets` row of 28: the spread over the partition clock pins
   (106.8 ps; a row that cannot pass while the per-partition rows, which add
   the views' insertion delay, do).
-- Flat timing of revision B (`make flat_timing_revb`): setup -111.4 ps at
-  SS into the search's `peak_margin` register from the top's AXI4-Lite
-  register, through a delay cell of the search's hold repair behind the
-  new enable gate, which the search's revision-B view does not show (the
-  top's sign-off passes, +4.9 ps); hold -0.2 ps as in the base.
-- A clean build gives partitions that pass every check but differ from the
-  recorded ones (the search's setup slack +40.7 ps against +20.3 ps), since
-  their placement and tree do not repeat exactly at the same thread count
-  (one mirrored cell in the slice's placement). The top has not been built
-  on such partitions, and none of the signed-off databases carries commit
-  `3070b83` (kept guides of sized nets).
-- Mutant survivors listed in `runs/README.rst` still want better tests.
-- One `make signoff` of both revisions from a clean checkout, and release
-  1.0.
+- The top's own timing view has no checks on the AXI4-Lite inputs (the
+  model writes none for registers on the divided clock); those ports are
+  timed from the SDC.
+- Mutant survivors listed in `runs/README.rst` (the revision-B
+  `coarse_last` survivor is now caught).
+- One `make signoff` of both revisions from a clean checkout that passes,
+  and release 1.0.
 
 ## Layout of the repository
 
