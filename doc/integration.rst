@@ -356,10 +356,12 @@ Open items
 ----------
 
 The partitions are signed off, both revisions (``route_r6``; revision B
-again in ``route_r8`` and, for the search, ``route_r9``). The top is signed
-off in its base revision (``route_r9``). Revision B's top is not
-(``route_r9``: one pin over the slew limit, and a level report that
-predated a revision-B file).
+again in ``route_r8`` and, for the search, ``route_r9``; all four again from
+a clean checkout in ``release_r1``, the base search but for its record
+figure). The top is signed off in its base revision (``route_r9``).
+Revision B's top is not (``route_r9``: one pin over the slew limit, and a
+level report that predated a revision-B file). None of these databases was
+built on views written the new way (see Views).
 ``signoff/pending`` holds each open row with its figure.
 
 * Flat timing across the hierarchy: hold -0.2 ps at FF in both modes on 2
@@ -378,5 +380,12 @@ predated a revision-B file).
   (``cfg_peak_margin``). The search's revision-B view written the new way
   gives -107.2 ps at the top, so the top's flow and sign-off now see the
   miss; revision B's top has not been rebuilt on those views.
-* A clean build gives partition databases that pass every check but differ
-  from the recorded ones; the top has not been built on them.
+* The views now hold the partitions' pins to the kit's 320 ps transition
+  limit. A trial of the top's touchup on them left seven partition input
+  pins over it after routing (up to 414.7 ps); earlier runs did not check
+  those pins at all.
+* The top's tree stage aligns each partition's clock pin so that its
+  latest register meets the top's mean, while the port budgets count from
+  the partition registers' mean: the search's registers come about 108 ps
+  and the slices' about 37 ps ahead of the top's channel flops at SS. This
+  costs revision B's margin input its setup and is not yet changed.
