@@ -575,3 +575,13 @@ Each check that the project wrote was run once on a bad input and failed:
      - a copy of the stage whose fit test passes every size, run frozen on
        route_r8's revision-B start database (session 11)
      - "3 cells of the frozen placement moved by legalization", exit 2
+   * - ``flow/views.tcl``, checks against the model's scalars
+     - a copy of the stage that keeps the derates for the comparison, on
+       the search's sign-off database at FF (session 12)
+     - "hold_rising of rise data at cmd_valid measures 97.8 ps underated
+       against the model's 83.39117 ps", exit 1
+   * - ``scripts/flat_timing.tcl``, reference register
+     - a folder without the top's sign-off constraints; copies of them
+       with every ``-reference_pin`` removed (session 12)
+     - "FAIL, 4 inputs missing", exit 1; "the top's func SS sign-off names
+       no single reference register for axil_clk" in every session, exit 1
