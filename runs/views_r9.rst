@@ -175,7 +175,10 @@ pins. The second pass buffered most of them, but its own routing left
 406.5 ps, and the worst setup of its session at -53.1 ps against -23.5 ps
 after the first. The second pass was therefore taken out of the flow again
 (the touchup runs once, as before), and the run was stopped ahead of the
-hold stage. The touchup's incremental routing, which reroutes unchanged
+hold stage. The cause of the 627.9 ps pin was not found: its net (one AND
+gate of the scan gating to ``u_slice3/scan_in[4]``) holds about as much
+wire after the second pass as in ``route_r9``, and was not looked at
+further. The touchup's incremental routing, which reroutes unchanged
 nets beside the changed ones, is left open.
 
 A first trial of the second pass sized three clock-tree buffers for setup
