@@ -131,6 +131,12 @@ They need no other script. Port delays count from the clock pin named in
 nearest the mean of all registers. The project's sign-off resolves that
 register at each corner, so at the fast corner it can pick another one.
 
+In each timing view the setup and hold of every data input are tables over
+the input transition (10 to 320 ps), measured with the project's derates,
+and 320 ps is the limit on the view's pins, as on the kit's cells. Inputs
+whose registers run on the divided AXI4-Lite clock have no checks in the
+top's view; they are timed from its SDC.
+
 The SRAM (fakeram_256x128) has a typical view only. Every corner times it
 from that view with a 10% derate, so the timing of SRAM paths in the
 partitions' views is an estimate.
