@@ -41,6 +41,13 @@ Timeline
      - 11:51
      - built; the flow's own final report shows ``search_part[3][5]/D`` at
        388.98 ps (limit 320 ps)
+   * - sign-off of ``bre_top`` (beside revision B's top)
+     - 12:54
+     - ``SIGNOFF FAIL bre_top (not signed off): 27 passed; failed:
+       electrical, levels``
+   * - revision B's top, built
+     - 12:54
+     - built; its sign-off (8 jobs) started then
 
 Partitions
 ----------
@@ -80,3 +87,47 @@ search's differs, as the clean build of ``route_r9`` did, because commit
 its one failing item is the record. Its setup and hold figures were then
 recorded from this run (``signoff run signoff/bre_search.toml --only slack
 --record``, commit ``c274882``).
+
+Top
+---
+
+The top was built from scratch on these partitions at 8 threads (tree to
+views in about two hours). Its sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``release_r1``
+     - ``route_r9`` (recorded)
+   * - setup, SS
+     - +27.1 ps
+     - +10.7 ps
+   * - hold
+     - +8.0 ps
+     - +6.0 ps
+   * - slew over 320 ps
+     - 1 pin, ``search_part[3][5]/D`` at 389 ps (both modes, SS)
+     - none
+   * - port register clock spread
+     - 35.3 ps (limit 47.15 ps)
+     - 35.0 ps
+   * - static IR, VDD
+     - 1.39%
+     - 1.38%
+   * - power
+     - 127.2 mW
+     - 127.3 mW
+   * - DRC, LVS, equivalence, record
+     - pass
+     - pass
+   * - levels
+     - fails: the search's report says FAIL (its record figure)
+     - pass
+
+The slew miss is the one of revision B's top in ``route_r9``: a top
+register that a ``u_slice3`` output drives directly, on a net that no stage
+after the touchup's routing checks again. A second touchup pass that
+buffers such pins on the extraction was tried in ``views_r9`` and taken out,
+since its own routing pushed another pin to 627.9 ps. The miss is on
+``signoff/pending`` as ``bre_top:electrical``.

@@ -23,10 +23,12 @@ bre_slice: 28 passed` (the database repeats `route_r6`'s byte for byte),
 (setup +39.5 ps against the recorded +20.3 ps; the figure was recorded
 from this run afterwards, commit `c274882`), `SIGNOFF PASS
 bre_slice-revb: 29 passed` and `SIGNOFF PASS bre_search-revb: 29
-passed`. Its base top was built by 11:51; the flow's own report on it
-shows one pin over the slew limit (`search_part[3][5]/D`, 389 ps, as
-revision B's top of `route_r9` had), and its sign-off and revision B's top
-had not ended when this status was written.
+passed`. Its base top, built from scratch, is not signed off: `SIGNOFF
+FAIL bre_top (not signed off): 27 passed; failed: electrical, levels`
+(setup +27.1 ps, hold +8.0 ps, IR 1.39%, power 127.2 mW; one pin at 389 ps
+over the 320 ps slew limit, `search_part[3][5]/D`, as revision B's top of
+`route_r9` had; levels fails on the search's report). Revision B's top was
+built; its sign-off had not ended when this status was written.
 
 The last signed-off top is run `route_r9`'s: `SIGNOFF PASS bre_top: 29
 passed`, recorded with `--record` in commit `49635d7` (setup +10.7 ps,
@@ -124,6 +126,9 @@ Open (figures on `signoff/pending`):
   taken out again, buffered them but its own routing left another at
   627.9 ps. The touchup's incremental routing reroutes unchanged nets
   beside its changes; no stage after it repairs slew.
+- `bre_top` (`release_r1`, built from a clean checkout): one pin at 389 ps
+  over the slew limit (`search_part[3][5]/D`), on a net that a `u_slice3`
+  output drives and that no stage after the touchup's routing checks again.
 - `bre_top-revb` (`route_r9`): one pin 387 ps over the 320 ps slew limit
   (`search_part[3][48]/D`), and the levels item, which needs a new run of
   the top. On the new views its margin input (`cfg_peak_margin[1]`) also
