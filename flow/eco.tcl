@@ -185,6 +185,43 @@ report_worst_slack -min
 # pass reads the changed nets' placement estimates.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 20 -repair_tns 100
+
+# PARTITION OUTPUTS
+# A partition's output drives its channel wire through a cell that the top
+# cannot size, and the routing after this stage moved such a net's slew
+# by a third (release_r1: search_part[3][5]/D from u_slice3 at 389 ps,
+# where the other nets of that bus read 260 to 290 ps). A net from a
+# partition output whose loads read over 240 ps gets a buffer beside the pin.
+if {$level eq "bre_top"} {
+  set slow_outputs {}
+  foreach out [get_pins -of_objects [get_cells -filter "ref_name =~ bre_*"] -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $out]
+    if {![llength $net]} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set worst 0
+    foreach load $loads {
+      set slew [get_property $load slew_max]
+      if {[string is double -strict $slew]} {
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {$worst > 240} {
+      lappend slow_outputs [list $out $net $loads]
+    }
+  }
+  estimate_parasitics -placement
+  set dbu [$block getDbUnitsPerMicron]
+  foreach entry $slow_outputs {
+    lassign $entry out net loads
+    lassign [[sta::sta_to_db_pin $out] getAvgXY] found x y
+    insert_buffer -net [get_full_name $net] -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_R \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name partition_out -net_name partition_out_net
+  }
+  utl::report "eco: [llength $slow_outputs] partition output nets buffered beside their pins"
+}
 set changed [lock_unchanged $block $before]
 detailed_placement {*}$legalize_options
 unlock_all $block

@@ -131,3 +131,13 @@ after the touchup's routing checks again. A second touchup pass that
 buffers such pins on the extraction was tried in ``views_r9`` and taken out,
 since its own routing pushed another pin to 627.9 ps. The miss is on
 ``signoff/pending`` as ``bre_top:electrical``.
+
+On this top, 18 loads of partition outputs read over 200 ps at SS, every
+one a ``search_part`` register fed by ``u_slice0`` or ``u_slice3`` (257.9 to
+287.0 ps) but for the 389 ps pin and two scan inputs of bank 2. The ECO
+stage repairs slew to 288 ps (its 10% margin), so these nets sit at the
+edge and the routing after it spreads them. The ECO stage now puts a buffer
+beside the pin of every partition output whose loads read over 240 ps
+(commit after ``e81c38b``). Tried on ``route_r9``'s database after its
+clock step, on the new views and without the stage's repairs ahead of it,
+the step buffered 39 nets and placed them; no full build has run it yet.

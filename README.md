@@ -129,6 +129,8 @@ Open (figures on `signoff/pending`):
 - `bre_top` (`release_r1`, built from a clean checkout): one pin at 389 ps
   over the slew limit (`search_part[3][5]/D`), on a net that a `u_slice3`
   output drives and that no stage after the touchup's routing checks again.
+  The ECO stage now buffers partition outputs whose loads read over 240 ps
+  (39 nets on `route_r9`'s database); no build has run it yet.
 - `bre_top-revb` (`route_r9`): one pin 387 ps over the 320 ps slew limit
   (`search_part[3][48]/D`), and the levels item, which needs a new run of
   the top. On the new views its margin input (`cfg_peak_margin[1]`) also
