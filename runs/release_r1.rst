@@ -48,6 +48,10 @@ Timeline
    * - revision B's top, built
      - 12:54
      - built; its sign-off (8 jobs) started then
+   * - sign-off of revision B's top
+     - 13:24
+     - ``SIGNOFF FAIL bre_top-revb (not signed off): 27 passed; failed:
+       frozen, electrical, record``
 
 Partitions
 ----------
@@ -138,6 +142,25 @@ one a ``search_part`` register fed by ``u_slice0`` or ``u_slice3`` (257.9 to
 stage repairs slew to 288 ps (its 10% margin), so these nets sit at the
 edge and the routing after it spreads them. The ECO stage now puts a buffer
 beside the pin of every partition output whose loads read over 240 ps
-(commit after ``e81c38b``). Tried on ``route_r9``'s database after its
+(commit ``40d88f6``). Tried on ``route_r9``'s database after its
 clock step, on the new views and without the stage's repairs ahead of it,
 the step buffered 39 nets and placed them; no full build has run it yet.
+
+Revision B's top
+----------------
+
+Setup +27.1 ps, hold +10.0 ps, power 127.4 mW; the gate-level runs, levels,
+DRC, LVS and equivalence pass. Three items fail:
+
+* frozen: ``clk_local_3625969`` changed from ``BUFx4_ASAP7_75t_L`` to
+  ``BUFx6f_ASAP7_75t_L`` in place. The frozen touchup sized a clock-tree
+  buffer for setup, because the timer's ``is_clock`` reads 0 on the tree's
+  buffers; since commit ``faab461`` the touchup takes a cell with a pin on
+  a clock net as not sizable (``bre_top-revb:frozen`` on
+  ``signoff/pending``).
+* electrical: ``route_r9``'s pin over the slew limit is not over it in
+  this build, and the pending row for it then fails the check by itself.
+  The row was removed.
+* record: setup +27.1 ps against the +4.9 ps recorded from ``route_r9``.
+
+The own checks ran after the sign-off runs; see the closing section.

@@ -27,8 +27,12 @@ passed`. Its base top, built from scratch, is not signed off: `SIGNOFF
 FAIL bre_top (not signed off): 27 passed; failed: electrical, levels`
 (setup +27.1 ps, hold +8.0 ps, IR 1.39%, power 127.2 mW; one pin at 389 ps
 over the 320 ps slew limit, `search_part[3][5]/D`, as revision B's top of
-`route_r9` had; levels fails on the search's report). Revision B's top was
-built; its sign-off had not ended when this status was written.
+`route_r9` had; levels fails on the search's report). Revision B's top:
+`SIGNOFF FAIL bre_top-revb (not signed off): 27 passed; failed: frozen,
+electrical, record` (setup +27.1 ps, hold +10.0 ps): the frozen touchup
+sized one clock-tree buffer in place (fixed since commit `faab461`), the
+pending slew row of `route_r9` found nothing failing, and the setup figure
+moved from the recorded +4.9 ps.
 
 The last signed-off top is run `route_r9`'s: `SIGNOFF PASS bre_top: 29
 passed`, recorded with `--record` in commit `49635d7` (setup +10.7 ps,
@@ -131,9 +135,9 @@ Open (figures on `signoff/pending`):
   output drives and that no stage after the touchup's routing checks again.
   The ECO stage now buffers partition outputs whose loads read over 240 ps
   (39 nets on `route_r9`'s database); no build has run it yet.
-- `bre_top-revb` (`route_r9`): one pin 387 ps over the 320 ps slew limit
-  (`search_part[3][48]/D`), and the levels item, which needs a new run of
-  the top. On the new views its margin input (`cfg_peak_margin[1]`) also
+- `bre_top-revb` (`release_r1`): the frozen touchup sized a clock-tree
+  buffer (fixed since `faab461`, not yet built), and the setup figure needs
+  recording. On the new views its margin input (`cfg_peak_margin[1]`) also
   reads -107.2 ps of setup (flat timing -111.4 ps), which the frozen top
   cannot close by sizing (-85.6 ps at best) or a repeater (15 to 32 ps
   gained). The tree stage aligns each partition on its latest register,
