@@ -412,6 +412,26 @@ at FF). Overflow is the total of global routing with a layer adjustment of
      - 0
      - 9,333
      - `release_r1.rst`
+   * - ``release_r1``
+     - ``bre_top``
+     - built from scratch on the partitions above; ``SIGNOFF FAIL``, electrical (1 pin at 389 ps) and levels
+     - +27.1
+     - 0
+     - +8.0
+     - 0
+     - 0 (224 of 1,120 windows)
+     - 96,083
+     - `release_r1.rst`
+   * - ``release_r1``
+     - ``bre_top`` revision B
+     - ``SIGNOFF FAIL``, frozen (a clock-tree buffer sized in place), electrical (its pending row had nothing left) and record
+     - +27.1
+     - 0
+     - +10.0
+     - 0
+     - 0 (224 of 1,120 windows)
+     - 96,084
+     - `release_r1.rst`
 
 Partition areas include their four SRAMs (5,618 um2), and the top's includes
 its five partitions as blocks (91,408 um2).

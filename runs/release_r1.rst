@@ -4,10 +4,9 @@ Run release_r1: one make signoff from a clean checkout of 9a12f01
 ``make signoff`` was started on a fresh clone of commit ``9a12f01`` with an
 empty ``build/`` (a folder of its own under ``/var/cache``), at 08:40 in
 session 12. It builds both revisions of every level side by side and signs
-each off with the sign-off command. The session ends before the target
-does: the figures below are those its jobs had written when the session
-landed, and the jobs still running were stopped with it. Commit ``9a12f01``
-predates this session's changes to the views and the touchup
+each off with the sign-off command. It ended at 13:34, four hours and 54
+minutes after its start, with every job run. Commit ``9a12f01`` predates
+this session's changes to the views, the touchup and the ECO stage
 (``views_r9.rst``), so its tops are timed on views that ``views_r9`` found
 optimistic.
 
@@ -163,4 +162,43 @@ DRC, LVS and equivalence pass. Three items fail:
   The row was removed.
 * record: setup +27.1 ps against the +4.9 ps recorded from ``route_r9``.
 
-The own checks ran after the sign-off runs; see the closing section.
+Cells counted by the sign-off command's frozen check against the base of
+the same run: slice 128 added and 23 removed, search 235 added, 7 removed
+and 3 resized, top 14 added and 3 resized (limits 300 and 100; ``route_r9``:
+search 245 added, top 15).
+
+
+Own checks
+----------
+
+``make own_checks`` ran at 13:34, four hours and 54 minutes after the start,
+and the target ended with ``Error 1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make turnaround``
+     - pass: 15 cycles, period 529 cycles, every record equal to the model's
+   * - ``make fourstate``
+     - pass
+   * - ``make scan_shift``, ``make scan_shift_revb``
+     - pass at all three levels of both revisions
+   * - ``make flat_timing``
+     - fail: setup -30.1 ps at SS into ``u_search/peak_margin[0]`` (2
+       endpoints) and hold -4.8 ps at FF on 108 beat-bus endpoints into the
+       slices (``u_slice2`` worst), both modes
+   * - ``make flat_timing_revb``
+     - fail: setup -78.2 ps into ``u_search/peak_margin[1]``, hold -4.8 ps
+       (111 endpoints)
+   * - ``make targets``
+     - 27 of 28 rows; the partition-pin spread, 91.5 ps
+
+The flat misses are the ones ``views_r9`` explains: the top's sign-off on
+this commit's views passed setup (+27.1 ps) and hold (+8.0 ps) where flat
+timing finds the margin input 30.1 ps short even in the base and the beat
+bus 4.8 ps short of hold. Excerpts: ``release_r1/flat_timing.txt``,
+``release_r1/flat_timing_revb.txt`` and ``release_r1/signoff_verdicts.txt``;
+the layout picture of this run's base top is
+``release_r1/final_bre_top.png``.

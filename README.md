@@ -32,7 +32,12 @@ over the 320 ps slew limit, `search_part[3][5]/D`, as revision B's top of
 electrical, record` (setup +27.1 ps, hold +10.0 ps): the frozen touchup
 sized one clock-tree buffer in place (fixed since commit `faab461`), the
 pending slew row of `route_r9` found nothing failing, and the setup figure
-moved from the recorded +4.9 ps.
+moved from the recorded +4.9 ps. The own checks then ran: turnaround,
+four-state and scan shift of both revisions pass; flat timing fails in both
+revisions (setup -30.1 ps in the base and -78.2 ps in revision B into the
+search's margin register, hold -4.8 ps at FF on 108 beat-bus endpoints),
+where the tops' sign-off on these views passed; `make targets` passes 27 of
+28 rows. The whole target took 4 h 54 min on 15 cores.
 
 The last signed-off top is run `route_r9`'s: `SIGNOFF PASS bre_top: 29
 passed`, recorded with `--record` in commit `49635d7` (setup +10.7 ps,
@@ -75,7 +80,7 @@ specification, RTL freeze).
 | clock spread at port registers | 5% of the period (47.15 ps) | slice 30.8 ps, search 35.2 ps, top 35.0 ps | `route_r6`, `route_r9` |
 | power (workload, TT) | | slice 23.0 mW, search 16.6 mW, top 127.3 mW (108.6 mW of it in the partitions) | `route_r6`, `route_r9` |
 | scan chains | 8 per level, each shifting end to end | all pass on `route_r9`'s top and `route_r6`'s partitions | `make scan_shift` |
-| flat timing | setup and hold >= 0 across the hierarchy | setup +10.7 ps; hold -0.2 ps at FF in both modes (beat bus into `u_slice1`), open | `route_r9`, `views_r9` |
+| flat timing | setup and hold >= 0 across the hierarchy | `route_r9`: setup +10.7 ps, hold -0.2 ps at FF; `release_r1`: setup -30.1 ps (margin input of the search), hold -4.8 ps at FF (beat bus); open | `route_r9`, `release_r1` |
 | ECO cells (revision B) | 300 per partition, 100 at the top | slice 128, search 245, top 15 added or moved (`make targets`) | `route_r8`, `route_r9` |
 | revision B sign-off | SIGNOFF PASS | slice and search pass (setup +16.6 and +20.2 ps, hold +14.6 and +10.9 ps); top fails on 1 slew pin (387 ps) and the levels item (setup +4.9 ps, hold +10.0 ps) | `route_r8`, `route_r9` |
 
@@ -144,11 +149,12 @@ Open (figures on `signoff/pending`):
   while the port budgets count from the registers' mean, so the search's
   registers come 108 ps early; aligning on the mean is the fix in view and
   wants a build of its own.
-- Flat timing: hold -0.2 ps at FF in both modes on 2 beat-bus endpoints
-  into `u_slice1`, which the new views read 4 ps harder, so the top's hold
-  stage should repair them in the next build. Setup passes.
+- Flat timing: `release_r1` misses setup by 30.1 ps at the search's margin
+  input and hold by 4.8 ps at FF on 108 beat-bus endpoints, `route_r9` hold
+  by 0.2 ps on 2. The new views read such paths as hard as flat timing or
+  harder, so the next build's repairs see them.
 - One `make targets` row of 28: the spread over the partition clock pins
-  (106.8 ps; a row that cannot pass while the per-partition rows, which add
+  (91.5 ps in `release_r1`, 106.8 ps in `route_r9`; a row that cannot pass while the per-partition rows, which add
   the views' insertion delay, do).
 - The top's own timing view has no checks on the AXI4-Lite inputs (the
   model writes none for registers on the divided clock); those ports are
