@@ -57,7 +57,11 @@ base top reads hold -4.3 ps at FF on 126 beat-bus pins into `u_slice1`
 (setup unchanged, +10.7 ps) and its revision B setup -107.2 ps at the
 margin input. No level has been built on them yet: the change re-keys every
 stage, and `release_r1` predates it, so none of the signed-off databases
-and none of `release_r1`'s tops carries it.
+and none of `release_r1`'s tops carries it. Two more flow changes wait for
+that build: the touchup never sizes a clock-tree cell (commit `faab461`,
+the cause of revision B's frozen miss), and the ECO stage buffers every
+partition output whose loads read over 240 ps (commit `40d88f6`, against
+the base top's slew miss).
 Figures that touch the SRAM rest on its typical-only view and are
 estimates.
 
