@@ -432,6 +432,36 @@ at FF). Overflow is the total of global routing with a layer adjustment of
      - 0 (224 of 1,120 windows)
      - 96,084
      - `release_r1.rst`
+   * - ``gates_r1``
+     - ``bre_search``
+     - tree stage on ``release_r2``'s placement, late clock gates moved up (trial A, kept): latest register 504.8 ps against 541.9 ps (global routes, SS)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not built
+     - `gates_r1.rst`
+   * - ``gates_r1``
+     - ``bre_search``
+     - as above, each move checked on placement estimates (trial B, not kept): latest register 524.9 ps
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not built
+     - `gates_r1.rst`
+   * - ``gates_r1``
+     - ``bre_slice``
+     - trial A's tree stage: register mean 404.6 ps against 443.6 ps, spread unchanged
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not built
+     - `gates_r1.rst`
 
 Partition areas include their four SRAMs (5,618 um2), and the top's includes
 its five partitions as blocks (91,408 um2).
