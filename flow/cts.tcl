@@ -445,7 +445,7 @@ proc clock_gate_above {iterm} {
   return ""
 }
 
-proc retap_late_gates {port_pins tolerance {what "port registers"}} {
+proc retap_late_gates {port_pins tolerance} {
   set mean [register_mean [clock_sink_groups]]
   set late {}
   dict for {name pin} $port_pins {
@@ -474,7 +474,7 @@ proc retap_late_gates {port_pins tolerance {what "port registers"}} {
     connect_pin [get_nets [$upper getName]] $pin
   }
   estimate_parasitics -placement
-  utl::report "cts: [dict size $late] clock gates with $what over [format %.1f [expr {$mean + $tolerance}]] ps, [llength $moves] moved one level up"
+  utl::report "cts: [dict size $late] clock gates with port registers over [format %.1f [expr {$mean + $tolerance}]] ps, [llength $moves] moved one level up"
   return [llength $moves]
 }
 
@@ -680,36 +680,6 @@ if {$level eq "bre_top"} {
     set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
     if {[llength $clock_pin] && ![string match ICG* [get_property $cell ref_name]]} {
       dict set early_pins [get_full_name $clock_pin] $clock_pin
-    }
-  }
-}
-# LATE CLOCK GATES
-# In the search the skid buffer's two clock gates hung on a leaf buffer, and
-# the tree builder's two levels below each gate clocked their 256 registers
-# at 400 to 414 ps at SS, extracted, against a median of 300 ps for the rest
-# (release_r1). Lifting only raises early groups, so they stayed late; the
-# view's insertion delay is its latest register, and the top, which aligns
-# that on its own registers' mean, clocked the search's other registers
-# 108 ps early (views_r9). In a partition, a clock gate whose registers come
-# more than 40 ps after the registers' mean on global-route estimates takes
-# its clock one level further up the tree, for at most two rounds, before
-# the leaves are balanced.
-proc all_register_pins {} {
-  set found {}
-  dict for {net pins} [clock_sink_groups] {
-    foreach pin $pins {
-      if {![string match */clk [get_full_name $pin]]} {
-        dict set found [get_full_name $pin] $pin
-      }
-    }
-  }
-  return $found
-}
-if {$level ne "bre_top"} {
-  for {set round 0} {$round < 2} {incr round} {
-    routed_clock_estimate
-    if {![retap_late_gates [all_register_pins] 40 registers]} {
-      break
     }
   }
 }

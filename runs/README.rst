@@ -434,13 +434,13 @@ at FF). Overflow is the total of global routing with a layer adjustment of
      - `release_r1.rst`
    * - ``gates_r1``
      - ``bre_search``
-     - tree stage on ``release_r2``'s placement, late clock gates moved up (trial A, kept): latest register 504.8 ps against 541.9 ps (global routes, SS)
-     - not timed
-     - not timed
-     - not timed
+     - tree stage on ``release_r2``'s placement, late clock gates moved up (trial A): latest register 504.8 ps against 541.9 ps (global routes, SS); built through views: insertion 350.2 ps against 391.7 ps, but hold -14.5 ps at input port registers and 4 pins at 332 ps slew; not kept
+     - +2.0 (flow's final report)
+     - 0
+     - -14.5 (flow's final report)
+     - not read
      - not run
-     - not run
-     - not built
+     - as ``release_r2``
      - `gates_r1.rst`
    * - ``gates_r1``
      - ``bre_search``

@@ -11,8 +11,8 @@ setup (-30.1 ps in the base, -78.2 ps in revision B) and the spread over the
 partition clock pins in ``make targets`` (91.5 ps) come from that offset.
 This run tries two changes to the tree stage (``flow/cts.tcl``) on the
 search's placed database of ``release_r2`` (commit ``f538fb6``, built from a
-clean checkout in session 14) and judges them at the tree stage. Neither
-routed database nor view was built with them. Session 14.
+clean checkout in session 14), judges them at the tree stage, and builds
+the better one through routing and views. Session 14.
 
 Cause
 -----
@@ -105,18 +105,52 @@ over the slice's 2,159 register clock pins, the same measure gives a mean of
 and the same spread (standard deviation 21.8 against 21.4 ps); no register
 is more than 40 ps over the mean, against 39.
 
+Trial A built
+-------------
+
+Trial A's search was then built from its tree stage through routing, the
+ECO stage, the touchup, finish and the three views (4 threads, in a folder
+of its own, beside ``release_r2``). Figures from the flow's final report
+(extracted, SS for setup, function mode) and the slow view, against
+``release_r2``'s search of the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``release_r2``
+     - trial A
+   * - view insertion delay (latest register, slow view)
+     - 391.7 ps
+     - 350.2 ps
+   * - view's earliest register (slow view)
+     - 218.2 ps
+     - 225.1 ps
+   * - setup
+     - +25.5 ps
+     - +2.0 ps (``res_data[26]``)
+   * - hold
+     - +10.5 ps
+     - -14.5 ps, TNS -172.4 ps, at the input port registers
+       (``input_beam[12]``, ``input_re[65]``, ...)
+   * - slew over 320 ps
+     - none
+     - 4 pins at 330.6 to 332.0 ps (``u_output.skid_data[1][26]/D`` and the
+       buffers the touchup put in front of it)
+
+The ECO stage's hold repair, on estimates, left 2 endpoints (both ports);
+at the touchup's start, extracted, hold read -15.4 ps. The view's insertion
+delay came 41.5 ps shorter, as the global routes said, but the tree change
+moved the input port registers' hold by about 25 ps after extraction and
+left the skid buffer's data pins at the slew limit.
+
 Result
 ------
 
-Trial A is kept in ``flow/cts.tcl``: on global routes it takes the search's
-latest register from 541.9 to 504.8 ps (37 ps less offset at the top) and
-leaves one register over the mean by more than 60 ps, ``arrive_valid``,
-which the leaf balancing had lifted with three step buffers (as in ``release_r2``). It re-keys every
-level from the tree stage on and waits for a build. Trial B is not kept.
-
-The offset that remains (``arrive_valid`` and the latest groups at 55 to
-70 ps over the mean) comes from aligning on the latest register. Aligning
-each partition on its registers' mean arrival instead, written by the views
-stage beside each view, removes it at its cause; it changes the top's tree
-stage and the per-partition clock rows of ``make targets``, and is not
-built.
+Neither trial is kept: trial A, built, breaks the search's hold and slew,
+and ``flow/cts.tcl`` is back as in ``f538fb6``. The offset that remains
+comes from aligning each partition on its latest register. Aligning it on
+its registers' mean arrival instead, written by the views stage beside each
+view, removes the offset at its cause without touching the partition's
+tree; it changes the top's tree stage and the per-partition clock rows of
+``make targets``, and is not built. The pending rows keep their figures.
