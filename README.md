@@ -152,7 +152,10 @@ Open (figures on `signoff/pending`):
   gained). The tree stage aligns each partition on its latest register,
   while the port budgets count from the registers' mean, so the search's
   registers come 108 ps early; aligning on the mean is the fix in view and
-  wants a build of its own.
+  wants a build of its own. Moving the search's late clock gates up the
+  tree instead (`gates_r1`, session 14) shortened its insertion delay by
+  41.5 ps but, built, left its input port registers 14.5 ps short of hold;
+  it was taken out again.
 - Flat timing: `release_r1` misses setup by 30.1 ps at the search's margin
   input and hold by 4.8 ps at FF on 108 beat-bus endpoints, `route_r9` hold
   by 0.2 ps on 2. The new views read such paths as hard as flat timing or
