@@ -357,33 +357,26 @@ Open items
 
 The partitions are signed off, both revisions (``route_r6``; revision B
 again in ``route_r8`` and, for the search, ``route_r9``; all four again from
-a clean checkout in ``release_r1``, the base search but for its record
-figure). The top is signed off in its base revision (``route_r9``).
-Revision B's top is not (``route_r9``: one pin over the slew limit, and a
-level report that predated a revision-B file). None of these databases was
-built on views written the new way (see Views).
-``signoff/pending`` holds each open row with its figure.
+a clean checkout in ``release_r2``, on views written the new way). The top
+is signed off in its base revision on the old views (``route_r9``). In the
+clean build of ``release_r2`` the base top passed every item but a pending
+row that had nothing left under it (since removed), and flat timing across
+the hierarchy passed (setup +16.8 ps, hold +6.1 ps). Revision B's top of
+that run is in its run record. ``signoff/pending`` holds each open row with
+its figure.
 
-* Flat timing across the hierarchy: hold -0.2 ps at FF in both modes on 2
-  beat-bus endpoints into ``u_slice1`` (``held_data``, from the top's relay
-  flops). Its setup passes (+10.7 ps). The views of ``route_r9`` read these
-  paths 10 ps easier than flat timing; written the new way (see Views), they
-  read them 4 ps harder, so the top's hold stage repairs them in the next
-  build, which has not been made yet. The flat check now counts the top's
-  port delays from the register that the top's own sign-off chose, which
-  removed a -1.3 ps miss at ``u_axil_regs.rresp_error_q``.
-* The project's own targets: 27 of 28 rows pass; the miss is the spread
-  over the partitions' clock pins (a row that cannot pass while the
-  per-partition rows, which add the views' insertion delay, do).
+* The project's own targets: 27 of 28 rows passed in ``release_r1``; the
+  miss is the spread over the partitions' clock pins (a row that cannot
+  pass while the per-partition rows, which add the views' insertion delay,
+  do).
 * Flat timing of revision B: setup -111.4 ps into the search's
   ``peak_margin`` register from the top's AXI4-Lite register
-  (``cfg_peak_margin``). The search's revision-B view written the new way
-  gives -107.2 ps at the top, so the top's flow and sign-off now see the
-  miss; revision B's top has not been rebuilt on those views.
-* The views now hold the partitions' pins to the kit's 320 ps transition
-  limit. A trial of the top's touchup on them left seven partition input
-  pins over it after routing (up to 414.7 ps); earlier runs did not check
-  those pins at all.
+  (``cfg_peak_margin``) on ``route_r9``. The search's revision-B view
+  written the new way gives -107.2 ps at the top, so the top's flow and
+  sign-off see the miss; ``release_r2`` is the first revision-B top built
+  on those views, and its run record gives the figure.
+* The views hold the partitions' pins to the kit's 320 ps transition
+  limit; in ``release_r2`` no pin of the top was over it.
 * The top's tree stage aligns each partition's clock pin so that its
   latest register meets the top's mean, while the port budgets count from
   the partition registers' mean: the search's registers come about 108 ps

@@ -462,6 +462,56 @@ at FF). Overflow is the total of global routing with a layer adjustment of
      - not run
      - not built
      - `gates_r1.rst`
+   * - ``release_r2``
+     - ``bre_slice``
+     - clean ``make signoff`` of ``f538fb6``; ``SIGNOFF PASS``
+     - +16.8
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 8,656
+     - `release_r2.rst`
+   * - ``release_r2``
+     - ``bre_search``
+     - ``SIGNOFF PASS``
+     - +25.5
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 9,309
+     - `release_r2.rst`
+   * - ``release_r2``
+     - ``bre_slice`` revision B
+     - ``SIGNOFF PASS``
+     - +16.6
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 8,668
+     - `release_r2.rst`
+   * - ``release_r2``
+     - ``bre_search`` revision B
+     - ``SIGNOFF PASS``
+     - +22.3
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 9,334
+     - `release_r2.rst`
+   * - ``release_r2``
+     - ``bre_top``
+     - built from scratch on the partitions above; ``SIGNOFF FAIL``, electrical only (its pending row had nothing left: no pin over the slew limit); flat timing passes (+16.8 ps, +6.1 ps)
+     - +22.2
+     - 0
+     - +6.1
+     - 0
+     - 0 (224 of 1,120 windows)
+     - 97,031
+     - `release_r2.rst`
 
 Partition areas include their four SRAMs (5,618 um2), and the top's includes
 its five partitions as blocks (91,408 um2).

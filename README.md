@@ -7,61 +7,42 @@ block is a 6:1 strip in ASAP7 at 1.06 GHz with three levels: four antenna-group
 slices (`bre_slice`), one beam-search partition (`bre_search`) and the top
 (`bre_top`), with 20 single-port SRAMs in all.
 
-![Routed top](runs/route_r9/final_bre_top.png)
+![Routed top](runs/release_r2/final_bre_top.png)
 
-*The routed top of run `route_r9` (west end on the left: snapshot input,
+*The routed top of run `release_r2`, commit `f538fb6` (west end on the left: snapshot input,
 AXI4-Lite registers and beat bank 0; then slices 0 and 1, the search, and
 the mirrored slices 2 and 3; picture by `flow/finish.tcl`, reduced).*
 
 ## Status
 
-Session 12 ran one `make signoff` from a clean checkout of commit
-`9a12f01` (run `release_r1`, see `runs/release_r1.rst`). Its partitions
-came out signed off except for one record figure: `SIGNOFF PASS
-bre_slice: 28 passed` (the database repeats `route_r6`'s byte for byte),
-`SIGNOFF FAIL bre_search (not signed off): 27 passed; failed: record`
-(setup +39.5 ps against the recorded +20.3 ps; the figure was recorded
-from this run afterwards, commit `c274882`), `SIGNOFF PASS
-bre_slice-revb: 29 passed` and `SIGNOFF PASS bre_search-revb: 29
-passed`. Its base top, built from scratch, is not signed off: `SIGNOFF
-FAIL bre_top (not signed off): 27 passed; failed: electrical, levels`
-(setup +27.1 ps, hold +8.0 ps, IR 1.39%, power 127.2 mW; one pin at 389 ps
-over the 320 ps slew limit, `search_part[3][5]/D`, as revision B's top of
-`route_r9` had; levels fails on the search's report). Revision B's top:
-`SIGNOFF FAIL bre_top-revb (not signed off): 27 passed; failed: frozen,
-electrical, record` (setup +27.1 ps, hold +10.0 ps): the frozen touchup
-sized one clock-tree buffer in place (fixed since commit `faab461`), the
-pending slew row of `route_r9` found nothing failing, and the setup figure
-moved from the recorded +4.9 ps. The own checks then ran: turnaround,
-four-state and scan shift of both revisions pass; flat timing fails in both
-revisions (setup -30.1 ps in the base and -78.2 ps in revision B into the
-search's margin register, hold -4.8 ps at FF on 108 beat-bus endpoints),
-where the tops' sign-off on these views passed; `make targets` passes 27 of
-28 rows. The whole target took 4 h 54 min on 15 cores.
+Session 14 ran one `make signoff` from a clean checkout of commit
+`f538fb6` on a new machine (run `release_r2`, see `runs/release_r2.rst`),
+the first build on the views that carry the derates and the input
+transition. Every partition of both revisions is signed off: `SIGNOFF PASS
+bre_slice: 28 passed`, `SIGNOFF PASS bre_search: 28 passed`, `SIGNOFF PASS
+bre_slice-revb: 29 passed`, `SIGNOFF PASS bre_search-revb: 29 passed`. The
+base top passed every item but one: `SIGNOFF FAIL bre_top (not signed off):
+28 passed; failed: electrical`, where the only failing item is the pending
+row of `release_r1`'s slew pin, which had nothing left under it (no pin is
+over the limit now; the row is removed since). Setup +22.2 ps, hold
++6.1 ps, IR 1.38%, power 127.3 mW. Flat timing of that top with its
+partitions passes in both modes (setup +16.8 ps, hold +6.1 ps), where
+`release_r1` missed by 30.1 and 4.8 ps; turnaround, four-state and scan
+shift pass. Revision B's top and the rest of the own checks were still
+running when this was written; `runs/release_r2.rst` says what they gave.
+With the row gone, the next clean run is expected to sign the base top off;
+that is not yet shown.
 
 The last signed-off top is run `route_r9`'s: `SIGNOFF PASS bre_top: 29
 passed`, recorded with `--record` in commit `49635d7` (setup +10.7 ps,
-hold +6.0 ps, IR 1.38%, power 127.3 mW). Revision B's top of `route_r9` is
-not signed off (`SIGNOFF FAIL bre_top-revb: 28 passed; failed:
-electrical, levels`).
+hold +6.0 ps, IR 1.38%, power 127.3 mW).
 
-After `9a12f01` this session found that the partitions' timing views were
-optimistic (run `views_r9`, `runs/views_r9.rst`): `write_timing_model`
-leaves the derates out and reads each input check at one slew, so the views
-read revision B's search margin input 112 ps short of flat timing and every
-partition input's hold at FF 5 to 20 ps short. The views are now written
-with each data input's setup and hold measured again, derated, as tables
-over the input transition, and with the kit's 320 ps transition limit on
-the partitions' pins (commit `872cfaa`). Re-timed on such views, `route_r9`'s
-base top reads hold -4.3 ps at FF on 126 beat-bus pins into `u_slice1`
-(setup unchanged, +10.7 ps) and its revision B setup -107.2 ps at the
-margin input. No level has been built on them yet: the change re-keys every
-stage, and `release_r1` predates it, so none of the signed-off databases
-and none of `release_r1`'s tops carries it. Two more flow changes wait for
-that build: the touchup never sizes a clock-tree cell (commit `faab461`,
-the cause of revision B's frozen miss), and the ECO stage buffers every
-partition output whose loads read over 240 ps (commit `40d88f6`, against
-the base top's slew miss).
+Run `gates_r1` (`runs/gates_r1.rst`) tried to take the search's late clock
+gates one level up its tree, so that the top, which aligns each partition's
+latest register, clocks the search's other registers less early: built,
+it shortened the search's insertion delay by 41.5 ps but left its input
+port registers 14.5 ps short of hold, and was taken out again.
+
 Figures that touch the SRAM rest on its typical-only view and are
 estimates.
 
@@ -70,23 +51,25 @@ the freeze for the reasons that run `route_r3` gave (beat relays, one
 register per AXI4-Lite response, a packed `recent_q`; see the
 specification, RTL freeze).
 
+Targets against the measured results of run `release_r2` (commit `f538fb6`):
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock 943 ps at SS | setup slack >= 0 | slice +16.8 ps, search +20.3 ps (`route_r6`); top +10.7 ps (`route_r9`) | `route_r6`, `route_r9` |
-| hold, every corner | slack >= 0 | slice +14.6 ps, search +11.0 ps (`route_r6`); top +6.0 ps (FF, shift), -4.3 ps on the new views (`views_r9`) | `route_r6`, `route_r9` |
+| core clock 943 ps at SS | setup slack >= 0 | slice +16.8 ps, search +25.5 ps, top +22.2 ps | `release_r2` |
+| hold, every corner | slack >= 0 | slice +14.6 ps, search +10.5 ps, top +6.1 ps (FF, shift) | `release_r2` |
 | snapshot period | at most 530 cycles | 529 cycles | bench `test=workload` |
 | coarse-to-zoom turnaround | at most 18 cycles | 15 | `make turnaround` |
-| partition die | slice 18,250 um2, search 20,350 um2 | 18,058 um2 and 20,040 um2 | `route_r6` |
-| strip outline | 6:1 (5.9 to 6.1), 105,600 um2 | 799.632 x 131.760 um (105,360 um2, 6.07:1) | `route_r7` |
-| routing, DRC, LVS | no violations | clean at all three levels (the top's DRC on 224 of 1,120 windows, as the sign-off command draws them) | `route_r6`, `route_r9` |
-| electrical | slew 320 ps, capacitance, fanout | every item passes at all three levels | `route_r6`, `route_r9` |
-| static IR drop | 1% in a partition, 2% at the top | all three levels pass (top 1.38% VDD) | `route_r6`, `route_r9` |
-| clock spread at port registers | 5% of the period (47.15 ps) | slice 30.8 ps, search 35.2 ps, top 35.0 ps | `route_r6`, `route_r9` |
-| power (workload, TT) | | slice 23.0 mW, search 16.6 mW, top 127.3 mW (108.6 mW of it in the partitions) | `route_r6`, `route_r9` |
-| scan chains | 8 per level, each shifting end to end | all pass on `route_r9`'s top and `route_r6`'s partitions | `make scan_shift` |
-| flat timing | setup and hold >= 0 across the hierarchy | `route_r9`: setup +10.7 ps, hold -0.2 ps at FF; `release_r1`: setup -30.1 ps (margin input of the search), hold -4.8 ps at FF (beat bus); open | `route_r9`, `release_r1` |
-| ECO cells (revision B) | 300 per partition, 100 at the top | slice 128, search 245, top 15 added or moved (`make targets`) | `route_r8`, `route_r9` |
-| revision B sign-off | SIGNOFF PASS | slice and search pass (setup +16.6 and +20.2 ps, hold +14.6 and +10.9 ps); top fails on 1 slew pin (387 ps) and the levels item (setup +4.9 ps, hold +10.0 ps) | `route_r8`, `route_r9` |
+| partition die | slice 18,250 um2, search 20,350 um2 | 18,058 um2 and 20,040 um2 | `release_r2` |
+| strip outline | 6:1 (5.9 to 6.1), 105,600 um2 | 799.632 x 131.760 um (105,360 um2, 6.07:1) | `release_r2` |
+| routing, DRC, LVS | no violations | clean at all three levels (the top's DRC on 224 of 1,120 windows, as the sign-off command draws them) | `release_r2` |
+| electrical | slew 320 ps, capacitance, fanout | no pin over a limit at any level; the top's item failed only on its stale pending row (removed since) | `release_r2` |
+| static IR drop | 1% in a partition, 2% at the top | all three levels pass (slice 0.41%, search 0.43%, top 1.38% VDD) | `release_r2` |
+| clock spread at port registers | 5% of the period (47.15 ps) | slice 30.8 ps, search 37.0 ps, top 36.8 ps (SS) | `release_r2` |
+| power (workload, TT) | | slice 23.0 mW, search 16.6 mW, top 127.3 mW (108.6 mW of it in the partitions) | `release_r2` |
+| scan chains | 8 per level, each shifting end to end | all pass on the base of every level | `release_r2`, `make scan_shift` |
+| flat timing | setup and hold >= 0 across the hierarchy | base: setup +16.8 ps, hold +6.1 ps, pass; revision B: see `runs/release_r2.rst` | `release_r2` |
+| ECO cells (revision B) | 300 per partition, 100 at the top | slice 128 added and 23 removed, search 236 added, 7 removed and 3 resized (sign-off command's frozen check); top: see `runs/release_r2.rst` | `release_r2` |
+| revision B sign-off | SIGNOFF PASS | slice and search pass (setup +16.6 and +22.3 ps, hold +14.6 and +10.9 ps); top: see `runs/release_r2.rst` | `release_r2` |
 
 Closed:
 
@@ -127,46 +110,42 @@ Closed:
   `flow/views.tcl`, `views_r9`), and flat timing that counts the top's
   port delays from the register the top's own sign-off chose.
 - A clean `make signoff` (`release_r1`) rebuilt both partitions of both
-  revisions and signed them off (the search's record figure aside).
-- Own checks, each seen to fail once (see `runs/README.rst`).
+  revisions and signed them off (the search's record figure aside);
+  `release_r2` signed off all four partitions outright, and itsOpen (figures on `signoff/pending`):
 
-Open (figures on `signoff/pending`):
-
-- No level has been built on this session's views (`views_r9`). On them
-  the top must hold the partitions' input pins to 320 ps: a trial from
-  `route_r9`'s ECO-stage database left seven of them over after the
-  touchup's routing (up to 414.7 ps), and a second touchup pass, tried and
-  taken out again, buffered them but its own routing left another at
-  627.9 ps. The touchup's incremental routing reroutes unchanged nets
-  beside its changes; no stage after it repairs slew.
-- `bre_top` (`release_r1`, built from a clean checkout): one pin at 389 ps
-  over the slew limit (`search_part[3][5]/D`), on a net that a `u_slice3`
-  output drives and that no stage after the touchup's routing checks again.
-  The ECO stage now buffers partition outputs whose loads read over 240 ps
-  (39 nets on `route_r9`'s database); no build has run it yet.
+- `bre_top`: not signed off in a clean run. `release_r2`'s only failing
+  item was the pending row of `release_r1`'s slew pin, which nothing failed
+  under any more (removed since); the next clean run should show the
+  verdict.
 - `bre_top-revb` (`release_r1`): the frozen touchup sized a clock-tree
-  buffer (fixed since `faab461`, not yet built), and the setup figure needs
-  recording. On the new views its margin input (`cfg_peak_margin[1]`) also
-  reads -107.2 ps of setup (flat timing -111.4 ps), which the frozen top
-  cannot close by sizing (-85.6 ps at best) or a repeater (15 to 32 ps
-  gained). The tree stage aligns each partition on its latest register,
-  while the port budgets count from the registers' mean, so the search's
-  registers come 108 ps early; aligning on the mean is the fix in view and
-  wants a build of its own. Moving the search's late clock gates up the
-  tree instead (`gates_r1`, session 14) shortened its insertion delay by
-  41.5 ps but, built, left its input port registers 14.5 ps short of hold;
-  it was taken out again.
-- Flat timing: `release_r1` misses setup by 30.1 ps at the search's margin
-  input and hold by 4.8 ps at FF on 108 beat-bus endpoints, `route_r9` hold
-  by 0.2 ps on 2. The new views read such paths as hard as flat timing or
-  harder, so the next build's repairs see them.
+  buffer (fixed since `faab461`; `release_r2` is its first build), and the
+  setup figure needed recording. On the new views its margin input
+  (`cfg_peak_margin[1]`) read -107.2 ps of setup on `route_r9`'s database
+  (`views_r9`). The tree stage aligns each partition on its latest
+  register, while the port budgets count from the registers' mean, so the
+  search's registers come early (108 ps in `release_r1`); aligning on the
+  mean is the fix in view and wants a build of its own. Moving the search's
+  late clock gates up the tree instead (`gates_r1`, session 14) shortened
+  its insertion delay by 41.5 ps but, built, left its input port registers
+  14.5 ps short of hold; it was taken out again.
+- Flat timing of revision B: -78.2 ps of setup at the search's margin input
+  in `release_r1`; `release_r2`'s figure is in its record once its own
+  checks ran.
 - One `make targets` row of 28: the spread over the partition clock pins
-  (91.5 ps in `release_r1`, 106.8 ps in `route_r9`; a row that cannot pass while the per-partition rows, which add
-  the views' insertion delay, do).
+  (91.5 ps in `release_r1`, 106.8 ps in `route_r9`; a row that cannot pass
+  while the per-partition rows, which add the views' insertion delay, do).
+- The flow's own final report of the top, with both corners in one session,
+  reads hold -239.8 ps at FF on scan inputs where a fast-corner session and
+  the sign-off command read them positive (`release_r2`); cause not found.
 - The top's own timing view has no checks on the AXI4-Lite inputs (the
   model writes none for registers on the divided clock); those ports are
   timed from the SDC.
 - Mutant survivors listed in `runs/README.rst` (the revision-B
+  `coarse_last` survivor is now caught).
+- One `make signoff` of both revisions from a clean checkout that passes,
+  and release 1.0.
+
+vision-B
   `coarse_last` survivor is now caught).
 - One `make signoff` of both revisions from a clean checkout that passes,
   and release 1.0.
