@@ -45,15 +45,15 @@ Timeline
        electrical``: the pending row ``bre_top:electrical`` had nothing
        left under it
    * - revision B's top, built
-     - 19:29
+     - 19:27
      - built; its sign-off (8 jobs) started at 19:59
-   * - ``make flat_timing`` (run by hand on this build at 20:02, ahead of
+   * - ``make flat_timing`` (run by hand on this build at 20:00, ahead of
        the target's own checks)
-     - 20:08
+     - 20:02
      - PASS, setup +16.8 ps, hold +6.1 ps
-   * - turnaround, four-state and scan shift (run by hand on this build,
-       18:46 to 19:10)
-     - 19:10
+   * - turnaround, four-state and scan shift (run by hand on this build
+       from 18:46)
+     - 18:50
      - pass
 
 Partitions
@@ -157,4 +157,4 @@ Revision B's top and the own checks
 
 Revision B's top sign-off and the target's own checks (scan shift of
 revision B, flat timing of revision B, targets) were still running when
-this record was first written (20:25).
+this record was first written (20:06).
