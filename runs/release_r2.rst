@@ -157,4 +157,22 @@ Revision B's top and the own checks
 
 Revision B's top sign-off and the target's own checks (scan shift of
 revision B, flat timing of revision B, targets) were still running when
-this record was first written (20:06).
+this record was first written (20:06). By 20:10 revision B's sign-off had
+reported 22 of its checks: slack, corners, clocks, equivalence, gate-level
+simulation, power and the rest passed, and two failed on pending rows
+alone. ``electrical`` failed on the base's row ``bre_top:electrical``
+(nothing under it; removed, as above), and ``frozen`` on
+``bre_top-revb:frozen``: nothing fails under it, so the touchup's
+clock-net guard (``faab461``) keeps the clock tree as the base left it, and
+the row is removed. IR, LVS, mutants, DRC, levels and record had not
+reported yet.
+
+``make flat_timing_revb``, run by hand at 20:08 on the sign-off folder of
+revision B's top (its netlist and extraction were written by then),
+passes in both modes at both corners: setup +16.6 ps at SS into
+``u_slice3``, hold +8.1 ps at FF. ``release_r1``'s miss at the search's
+margin input (-78.2 ps; -111.4 ps in ``route_r9``) is gone: this is the
+first revision-B top built on the new views, and its stages repaired what
+they showed. The row ``flat_timing_revb`` is removed. Excerpt:
+``release_r2/flat_timing_revb.txt``. ``make targets`` needs revision B's
+finished report and had not run.

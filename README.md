@@ -27,11 +27,15 @@ row of `release_r1`'s slew pin, which had nothing left under it (no pin is
 over the limit now; the row is removed since). Setup +22.2 ps, hold
 +6.1 ps, IR 1.38%, power 127.3 mW. Flat timing of that top with its
 partitions passes in both modes (setup +16.8 ps, hold +6.1 ps), where
-`release_r1` missed by 30.1 and 4.8 ps; turnaround, four-state and scan
-shift pass. Revision B's top and the rest of the own checks were still
-running when this was written; `runs/release_r2.rst` says what they gave.
-With the row gone, the next clean run is expected to sign the base top off;
-that is not yet shown.
+`release_r1` missed by 30.1 and 4.8 ps, and so does revision B's (setup
++16.6 ps, hold +8.1 ps, against -78.2 ps in `release_r1`); turnaround,
+four-state and scan shift pass. Revision B's top had, by 20:10, failed
+only its frozen and electrical items, each on a pending row with nothing
+under it (both removed), with slack, clocks, equivalence and gate-level
+simulation passed; its DRC, LVS, IR, mutants, levels and record, revision
+B's scan shift and `make targets` were still running when this was
+written, so neither top is signed off by this run. With the rows gone, the
+next clean run is expected to sign both tops off; that is not yet shown.
 
 The last signed-off top is run `route_r9`'s: `SIGNOFF PASS bre_top: 29
 passed`, recorded with `--record` in commit `49635d7` (setup +10.7 ps,
@@ -67,7 +71,7 @@ Targets against the measured results of run `release_r2` (commit `f538fb6`):
 | clock spread at port registers | 5% of the period (47.15 ps) | slice 30.8 ps, search 37.0 ps, top 36.8 ps (SS) | `release_r2` |
 | power (workload, TT) | | slice 23.0 mW, search 16.6 mW, top 127.3 mW (108.6 mW of it in the partitions) | `release_r2` |
 | scan chains | 8 per level, each shifting end to end | all pass on the base of every level | `release_r2`, `make scan_shift` |
-| flat timing | setup and hold >= 0 across the hierarchy | base: setup +16.8 ps, hold +6.1 ps, pass; revision B: see `runs/release_r2.rst` | `release_r2` |
+| flat timing | setup and hold >= 0 across the hierarchy | pass in both revisions: base setup +16.8 ps, hold +6.1 ps; revision B setup +16.6 ps, hold +8.1 ps | `release_r2` |
 | ECO cells (revision B) | 300 per partition, 100 at the top | slice 128 added and 23 removed, search 236 added, 7 removed and 3 resized (sign-off command's frozen check); top: see `runs/release_r2.rst` | `release_r2` |
 | revision B sign-off | SIGNOFF PASS | slice and search pass (setup +16.6 and +22.3 ps, hold +14.6 and +10.9 ps); top: see `runs/release_r2.rst` | `release_r2` |
 
@@ -117,20 +121,20 @@ Closed:
   item was the pending row of `release_r1`'s slew pin, which nothing failed
   under any more (removed since); the next clean run should show the
   verdict.
-- `bre_top-revb` (`release_r1`): the frozen touchup sized a clock-tree
-  buffer (fixed since `faab461`; `release_r2` is its first build), and the
-  setup figure needed recording. On the new views its margin input
+- `bre_top-revb`: not signed off in a clean run. In `release_r2` the
+  frozen item (a clock-tree buffer sized in `release_r1`, fixed by
+  `faab461`) and the electrical item failed only on pending rows with
+  nothing under them (both removed), and slack passed; its last checks
+  were still running when this was written. On the new views its margin input
   (`cfg_peak_margin[1]`) read -107.2 ps of setup on `route_r9`'s database
-  (`views_r9`). The tree stage aligns each partition on its latest
+  (`views_r9`); built on them in `release_r2`, it passes, flat as well.
+  The tree stage aligns each partition on its latest
   register, while the port budgets count from the registers' mean, so the
   search's registers come early (108 ps in `release_r1`); aligning on the
   mean is the fix in view and wants a build of its own. Moving the search's
   late clock gates up the tree instead (`gates_r1`, session 14) shortened
   its insertion delay by 41.5 ps but, built, left its input port registers
   14.5 ps short of hold; it was taken out again.
-- Flat timing of revision B: -78.2 ps of setup at the search's margin input
-  in `release_r1`; `release_r2`'s figure is in its record once its own
-  checks ran.
 - One `make targets` row of 28: the spread over the partition clock pins
   (91.5 ps in `release_r1`, 106.8 ps in `route_r9`; a row that cannot pass
   while the per-partition rows, which add the views' insertion delay, do).
