@@ -55,6 +55,9 @@ Timeline
        from 18:46)
      - 18:50
      - pass
+   * - ``make flat_timing_revb`` and ``make scan_shift_revb`` (by hand)
+     - 20:09 and about 20:20
+     - both pass
 
 Partitions
 ----------
@@ -164,8 +167,12 @@ alone. ``electrical`` failed on the base's row ``bre_top:electrical``
 (nothing under it; removed, as above), and ``frozen`` on
 ``bre_top-revb:frozen``: nothing fails under it, so the touchup's
 clock-net guard (``faab461``) keeps the clock tree as the base left it, and
-the row is removed. IR, LVS, mutants, DRC, levels and record had not
-reported yet.
+the row is removed. By 20:20 routing, IR, mutants and LVS had passed as
+well; DRC, levels and record had not reported when this record was last
+written, so the verdict of revision B's top is not known here.
+
+``make scan_shift_revb``, run by hand from 20:09, passes at all three
+levels of revision B.
 
 ``make flat_timing_revb``, run by hand at 20:08 on the sign-off folder of
 revision B's top (its netlist and extraction were written by then),

@@ -31,10 +31,10 @@ partitions passes in both modes (setup +16.8 ps, hold +6.1 ps), where
 +16.6 ps, hold +8.1 ps, against -78.2 ps in `release_r1`); turnaround,
 four-state and scan shift pass. Revision B's top had, by 20:10, failed
 only its frozen and electrical items, each on a pending row with nothing
-under it (both removed), with slack, clocks, equivalence and gate-level
-simulation passed; its DRC, LVS, IR, mutants, levels and record, revision
-B's scan shift and `make targets` were still running when this was
-written, so neither top is signed off by this run. With the rows gone, the
+under it (both removed), with slack, clocks, equivalence, gate-level
+simulation, routing, IR, mutants and LVS passed by 20:20; its DRC, levels
+and record and `make targets` were still running when this was written, so
+neither top is signed off by this run. Revision B's scan shift passes. With the rows gone, the
 next clean run is expected to sign both tops off; that is not yet shown.
 
 The last signed-off top is run `route_r9`'s: `SIGNOFF PASS bre_top: 29
