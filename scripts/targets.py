@@ -451,13 +451,9 @@ def view_insertion(path):
     return float(match[1]) if match else None
 
 
-# A partition's registers see the clock at its pin plus the insertion delay
-# of its view. They meet the top's channel flops on port paths, so that sum
-# is held to the port register bound against the mean of the top's own clk
-# registers.
+# CLOCK AT PARTITIONS
 def clock_rows(odb, spef, views, work):
     limit = f"within {PORT_SKEW_MAX_PS:.1f} ps of the top's registers"
-    spread_limit = f"at most {PORT_SKEW_MAX_PS:.1f} ps"
     source = relative(odb) + (f", {relative(spef)}" if spef else ", placement estimate")
 
     def failed(reason):
@@ -507,22 +503,40 @@ def clock_rows(odb, spef, views, work):
             registers.append(float(words[2]))
     if len(pins) != 5 or not registers:
         return failed(f"{len(pins)} partition clock pins and {len(registers)} top registers timed")
+    return clock_alignment_rows(pins, insertion, registers, source)
+
+
+# A partition's registers see the clock at its pin plus its view's insertion
+# delay, and they meet the top's channel flops and each other on port paths.
+# The masters' insertion delays differ, so the top tree aligns registers,
+# not pins (R9 in the review table). Registers are held to the port register
+# bound against the mean of the top's own registers and against each other. The pin spread is
+# recorded, and between instances of one master it equals the register
+# spread.
+def clock_alignment_rows(pins, insertion, registers, source):
+    limit = f"within {PORT_SKEW_MAX_PS:.1f} ps of the top's registers"
+    spread_limit = f"at most {PORT_SKEW_MAX_PS:.1f} ps"
     mean = sum(registers) / len(registers)
-    # Recorded without a limit: the top's insertion delay and the spread of
-    # its own registers' clock arrivals at the slow corner.
     rows = [Row("top clock insertion", "bre_top",
                 f"mean {mean:.1f} ps, {min(registers):.1f} to {max(registers):.1f} ps "
                 f"over {len(registers)} registers", "recorded", True, source)]
+    aligned = []
     for name in sorted(pins):
         master, arrival = pins[name]
         offset = arrival + insertion[master] - mean
+        aligned.append(offset)
         rows.append(Row(f"clock at {name}/clk", "bre_top",
                         f"{offset:+.1f} ps (pin {arrival:.1f} + view {insertion[master]:.1f} - top mean {mean:.1f})",
                         limit, abs(offset) <= PORT_SKEW_MAX_PS, source))
+    spread = max(aligned) - min(aligned)
+    rows.append(Row("clock spread over partition registers", "bre_top", f"{spread:.1f} ps (pin plus view insertion)",
+                    spread_limit, spread <= PORT_SKEW_MAX_PS, source))
     arrivals = [arrival for _, arrival in pins.values()]
-    spread = max(arrivals) - min(arrivals)
-    rows.append(Row("clock spread over partition pins", "bre_top", f"{spread:.1f} ps", spread_limit,
-                    spread <= PORT_SKEW_MAX_PS, source))
+    per_master = ", ".join(
+        f"{master} {max(a for m, a in pins.values() if m == master) - min(a for m, a in pins.values() if m == master):.1f} ps"
+        for master in sorted({m for m, _ in pins.values()}))
+    rows.append(Row("clock spread over partition pins", "bre_top",
+                    f"{max(arrivals) - min(arrivals):.1f} ps ({per_master})", "recorded", True, source))
     return rows
 
 
