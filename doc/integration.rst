@@ -304,11 +304,9 @@ The reference register of the port delays is then the slow corner's. The
 sign-off command resolves it at each corner, so at FF it may pick another
 register.
 
-The target has been run on every level of both revisions in ``route_r8``
-(the partitions of ``route_r6``, revision B's partitions as rebuilt in
-``route_r8``, and both tops of ``route_r8``), and wrote every view. In
-``route_r9`` it was run again for both revisions of the top and the search
-(``make handoff_level``).
+The target was last run on ``release_r3``'s databases, where it wrote
+every view of both revisions at all three levels in about 3 minutes
+(``route_r8`` and ``route_r9`` ran it before).
 
 
 SRAM model
@@ -355,30 +353,22 @@ every chain of every level, the top's full chains included, and passed on
 Open items
 ----------
 
-The partitions are signed off, both revisions (``route_r6``; revision B
-again in ``route_r8`` and, for the search, ``route_r9``; all four again from
-a clean checkout in ``release_r2``, on views written the new way). The top
-is signed off in its base revision on the old views (``route_r9``). In the
-clean build of ``release_r2`` the base top passed every item but a pending
-row that had nothing left under it (since removed), and flat timing across
-the hierarchy passed (setup +16.8 ps, hold +6.1 ps). Revision B's top of
-that run is in its run record. ``signoff/pending`` holds each open row with
-its figure.
+The partitions are signed off, both revisions, in two clean runs
+(``release_r2`` and ``release_r3``). The top was signed off in ``route_r9``
+and is not signed off in ``release_r3``: the output stage's clock gate and
+its ``res_data`` registers came out about 80 ps ahead of the top's other
+registers, which fails the port register spread (79.8 ps against
+47.15 ps) and the gate's enable check from ``res_ready`` (setup -18.4 ps).
+An integrator taking these views should treat ``res_data`` and
+``res_ready`` as open. ``signoff/pending`` holds each open row with its
+figure.
 
-* The project's own targets: 27 of 28 rows passed in ``release_r1``; the
-  miss is the spread over the partitions' clock pins (a row that cannot
-  pass while the per-partition rows, which add the views' insertion delay,
-  do).
-* Flat timing of revision B: setup -111.4 ps into the search's
-  ``peak_margin`` register from the top's AXI4-Lite register
-  (``cfg_peak_margin``) on ``route_r9``. The search's revision-B view
-  written the new way gives -107.2 ps at the top, so the top's flow and
-  sign-off see the miss; ``release_r2`` is the first revision-B top built
-  on those views, and its run record gives the figure.
-* The views hold the partitions' pins to the kit's 320 ps transition
-  limit; in ``release_r2`` no pin of the top was over it.
-* The top's tree stage aligns each partition's clock pin so that its
-  latest register meets the top's mean, while the port budgets count from
-  the partition registers' mean: the search's registers come about 108 ps
-  and the slices' about 37 ps ahead of the top's channel flops at SS. This
-  costs revision B's margin input its setup and is not yet changed.
+* The tree stage does not give the same database twice from one placement,
+  so two clean runs of the same commit can differ in their clock trees
+  (``release_r2`` passed the items above).
+* The flow's own timing report of the top, with both corners in one
+  session, shows the divided clock with the slow corner's delays at the
+  fast corner; its hold figures on ``axil_clk`` paths are not the
+  sign-off's.
+* The top's own timing view has no checks on the AXI4-Lite inputs, which
+  are timed from the SDC.

@@ -513,8 +513,60 @@ at FF). Overflow is the total of global routing with a layer adjustment of
      - 97,031
      - `release_r2.rst`
 
+   * - ``release_r3``
+     - ``bre_slice``
+     - clean ``make signoff`` of ``e982409``; ``SIGNOFF PASS``
+     - +22.2
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 8,699
+     - `release_r3.rst`
+   * - ``release_r3``
+     - ``bre_search``
+     - ``SIGNOFF FAIL`` on its record item alone (setup 0.2 ps outside the recorded bound); run again with ``--record``: ``SIGNOFF PASS``
+     - +20.4
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 9,309
+     - `release_r3.rst`
+   * - ``release_r3``
+     - ``bre_slice`` revision B
+     - ``SIGNOFF PASS``
+     - +21.0
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 8,711
+     - `release_r3.rst`
+   * - ``release_r3``
+     - ``bre_search`` revision B
+     - ``SIGNOFF PASS``
+     - +20.3
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 9,334
+     - `release_r3.rst`
+   * - ``release_r3``
+     - ``bre_top``
+     - built from scratch on the partitions above; ``SIGNOFF FAIL`` on slack, clocks and record: the output stage's clock gate came 80 ps early (port register spread 79.8 ps); flat timing fails on the same path
+     - -18.4
+     - -0.018
+     - +7.9
+     - 0
+     - 0 (224 of 1,120 windows)
+     - 96,908
+     - `release_r3.rst`
+
 Partition areas include their four SRAMs (5,618 um2), and the top's includes
-its five partitions as blocks (91,408 um2).
+its five partitions as blocks (91,408 um2; in ``release_r3`` the sign-off
+command's macro area is 92,271 um2, the five partitions' die areas).
 
 Function runs
 -------------
