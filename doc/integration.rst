@@ -363,6 +363,9 @@ An integrator taking these views should treat ``res_data`` and
 ``res_ready`` as open. ``signoff/pending`` holds each open row with its
 figure.
 
+* ``u_slice3``'s registers are clocked 56.0 ps after the top's registers
+  at SS in ``release_r3`` (the bound is 47.2 ps), so its port paths to the
+  top's channel flops carry that skew.
 * The tree stage does not give the same database twice from one placement,
   so two clean runs of the same commit can differ in their clock trees
   (``release_r2`` passed the items above).

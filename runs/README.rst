@@ -563,6 +563,16 @@ at FF). Overflow is the total of global routing with a layer adjustment of
      - 0 (224 of 1,120 windows)
      - 96,908
      - `release_r3.rst`
+   * - ``release_r3``
+     - ``bre_top`` revision B
+     - ECO script on the top above; ``SIGNOFF FAIL`` on slack, clocks and record as the base, and the search's margin input at -0.3 ps; frozen passes
+     - -18.4
+     - -0.019
+     - +10.1
+     - 0
+     - 0 (224 of 1,120 windows)
+     - 96,908
+     - `release_r3.rst`
 
 Partition areas include their four SRAMs (5,618 um2), and the top's includes
 its five partitions as blocks (91,408 um2; in ``release_r3`` the sign-off

@@ -63,6 +63,10 @@ Timeline
    * - revision B's top, built
      - 00:41, views 01:03
      - built; its sign-off (8 jobs) started at 01:14
+   * - sign-off of revision B's top
+     - 01:48
+     - ``SIGNOFF FAIL bre_top-revb (not signed off): 27 passed; failed:
+       slack, clocks, record``
    * - ``make handoff`` (by hand), both revisions, every level
      - 01:21
      - every view written, 1.4 GB under ``build/handoff``
@@ -249,9 +253,86 @@ the fix, not its result. The hold margin of ``u_result_out``'s skid
 registers (+1.1 ps at FF in flat timing, launched from ``res_data``)
 would grow with it.
 
+A first try at that fix, in a scratch copy of the tree stage on this
+run's top placement (4 threads), took the top's 61 port registers other
+than the snapshot input's through the search's procedure once the
+partitions' pins and the snapshot input were done. It moved one clock gate
+up the tree and then stopped the session in its second round of global
+routes (``vector::_M_range_check``), after warnings that global routing had
+left pins of the moved gate's nets without a route (``EST-0350``,
+``EST-0026``). The procedure as it stands does not serve the top; this was
+not pursued further in this session.
+
 Flat timing (``release_r3/flat_timing.txt``) fails on the same path in
 function at SS and passes the other three sessions; hold is +1.1 ps at FF
 into ``u_result_out.skid_data_q[52]``.
+
+Revision B's top
+----------------
+
+Revision B's top was built by its ECO script on this top's routed
+database, so it carries the same clock tree. Its sign-off fails slack and
+clocks on the same gate and the same registers (setup -18.4 ps, port
+register spread 79.8 ps), and slack on a second endpoint as well: the
+search's margin input ``cfg_peak_margin[1]``, from the AXI4-Lite register
+``peak_margin[1]``, misses by 0.3 ps on the search's view (197 ps of slew
+at the pin). Frozen, equivalence, gate-level simulation, routing, IR,
+mutants, DRC (224 of 1,120 windows) and LVS pass, and the record item
+fails on the setup figure (recorded +4.9 ps):
+
+::
+
+    SIGNOFF FAIL bre_top-revb (not signed off): 27 passed; failed: slack, clocks, record
+
+Hold +10.1 ps, IR 1.38%, power 127.5 mW. The frozen check finds no change
+to the outline, pins, ports, clock tree or the base's placement.
+
+``make flat_timing_revb``, run by hand at 01:36 on revision B's sign-off
+folders, fails on the same two paths in function at SS: ``_8010_/ENA`` at
+-18.4 ps and the search's ``peak_margin[1]`` register at -4.5 ps, flat
+(excerpt ``release_r3/flat_timing_revb.txt``). In ``release_r2`` flat
+timing of revision B passed, +16.6 ps at worst; the margin input stays the
+revision's weakest path, and it moves with the search's build.
+``make scan_shift_revb`` passes at all three levels.
+
+Own checks
+----------
+
+``make signoff`` ran its own checks after revision B's top and exited with
+an error, since flat timing (both revisions) and ``make targets`` failed
+and the search's and both tops' sign-off runs had failed. Turnaround (15
+cycles, period 529), four-state and scan shift of both revisions pass.
+
+``make targets`` (``release_r3/targets.txt``) passes 26 of its 29 rows and
+fails three:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - figure
+     - limit
+   * - clock at ``u_slice3/clk``
+     - +56.0 ps (pin 521.3 + view 334.4 - top mean 799.7)
+     - within 47.2 ps
+   * - clock spread over partition registers
+     - 76.2 ps (``u_slice2`` at -20.2 ps, ``u_slice3`` at +56.0 ps)
+     - at most 47.2 ps
+   * - port register skew, ``bre_top``
+     - 79.8 ps
+     - at most 47.2 ps (the sign-off's clocks item)
+
+The tree stage left ``u_slice3``'s registers +37.0 ps from the top's mean
+on placement estimates, outside the 13 ps it allows, and logged no move of
+that pin; extracted, they come +56.0 ps. Why the pin was not moved was not
+found in this session. This is
+the review table's R9 case (far slices apart), which the new spread row
+(``e982409``) was written to show, and which the per-partition row shows
+too. The other rows pass: outline 6.07:1, channels 9.936 um, utilization,
+SLVT share, the IR sums, the partitions' power in the top's load
+(108.71 mW), and the revision-B cell counts (slice 127 added, 23 removed
+and 1 resized; search 236 added, 7 removed and 2 resized; top 6 added and
+2 resized).
 
 The flow's own report with both corners
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

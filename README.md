@@ -36,8 +36,15 @@ setup figure. `release_r2`, built from the same scripts, had a spread of
 36.8 ps and passed, because the tree stage does not build the same tree
 twice (below). Flat timing fails on the same path (setup -18.4 ps) and
 passes everything else (hold +1.1 ps at FF). The three items stand on
-`signoff/pending` with their figures. Revision B's top, built on the same
-tree, was still being signed off when this was written.
+`signoff/pending` with their figures. Revision B's top carries the same
+tree and fails the same three items (`SIGNOFF FAIL bre_top-revb (not signed
+off): 27 passed; failed: slack, clocks, record`); its margin input misses
+setup by 0.3 ps as well.
+
+`make signoff` exited with an error: besides the tops, flat timing of both
+revisions fails on the same gate (and revision B's on its margin input,
+-4.5 ps), and `make targets` fails 3 of 29 rows (below). Turnaround,
+four-state, scan shift of both revisions and `make handoff` pass.
 
 The last signed-off top is still run `route_r9`'s (`SIGNOFF PASS bre_top:
 29 passed`, commit `49635d7`, recorded). Release 1.0 is not declared.
@@ -65,10 +72,10 @@ Targets against the measured results of run `release_r3` (commit `e982409`):
 | static IR drop | 1% in a partition, 2% at the top | slice 0.41%, search 0.45%, top 1.38% (VDD) | `release_r3` |
 | clock spread at port registers | 5% of the period (47.15 ps) | slice 34.8 ps, search 35.2 ps; top 79.8 ps (SS; the `res_data` registers; open) | `release_r3` |
 | power (workload, TT) | | slice 23.0 mW, search 16.6 mW, top 127.3 mW (108.7 mW of it in the partitions) | `release_r3` |
-| scan chains | 8 per level, each shifting end to end | all pass on the base of every level; revision B: not yet run | `make scan_shift` on `release_r3` |
-| flat timing | setup and hold >= 0 across the hierarchy | base: setup -18.4 ps (the top's own miss above), hold +1.1 ps; revision B: not yet run | `release_r3` |
-| ECO cells (revision B) | 300 per partition, 100 at the top | `make targets` not yet run on this build (`release_r2`: slice 128 added and 23 removed, search 236 added, 7 removed and 3 resized) | `release_r3` |
-| revision B sign-off | SIGNOFF PASS | slice and search pass (setup +21.0 and +20.3 ps, hold +14.5 and +10.2 ps); top: running | `release_r3` |
+| scan chains | 8 per level, each shifting end to end | all pass at every level of both revisions | `make scan_shift` on `release_r3` |
+| flat timing | setup and hold >= 0 across the hierarchy | base: setup -18.4 ps (the top's own miss above), hold +1.1 ps; revision B: the same miss and the search's margin input at -4.5 ps, hold +1.3 ps | `release_r3` |
+| ECO cells (revision B) | 300 per partition, 100 at the top | slice 127 added, 23 removed and 1 resized; search 236 added, 7 removed and 2 resized; top 6 added and 2 resized | `make targets` on `release_r3` |
+| revision B sign-off | SIGNOFF PASS | slice and search pass (setup +21.0 and +20.3 ps, hold +14.5 and +10.2 ps); top fails slack, clocks and record as the base does, and its margin input by 0.3 ps | `release_r3` |
 
 Closed:
 
@@ -85,8 +92,8 @@ Closed:
   (`release_r2` and `release_r3`), with timing views that carry their
   wires, the derates and the input transition. Revision B of each partition
   is an ECO script on the base's routed database (`make revb_final`;
-  slice 128 cells added and 23 removed, search 236 added, 7 removed and 3
-  resized in `release_r2`, limit 300).
+  slice 127 cells added, 23 removed and 1 resized, search 236 added, 7
+  removed and 2 resized in `release_r3`, limit 300).
 - `bre_top` signed off once (`SIGNOFF PASS bre_top: 29 passed`,
   `route_r9`, recorded), and revision B's top as an ECO script on it
   (`make revb_final LEVEL=bre_top`, 15 cells added or moved, limit 100).
@@ -97,8 +104,9 @@ Closed:
 - `make handoff` for every view of both revisions at all three levels
   built on `release_r3`'s databases (`make handoff`, 3 minutes) (`build/handoff`, not committed); integration notes
   (`doc/integration.rst`).
-- Own checks: turnaround, four-state and scan shift pass on `release_r3`;
-  flat timing passed in both revisions in `release_r2`.
+- Own checks: turnaround, four-state and scan shift (both revisions) pass
+  on `release_r3`; flat timing passed in both revisions in `release_r2`;
+  `make targets` passes 26 of 29 rows on `release_r3`.
 
 Open (figures on `signoff/pending`):
 
@@ -110,6 +118,14 @@ Open (figures on `signoff/pending`):
   search does. An STA trial on `release_r3`'s routed top with three BUFx2
   ahead of the gate's clock pin (new nets without wires) moved the 128
   registers 61 ps later and the enable check 49 ps better. Neither is built.
+- `make targets`: `u_slice3`'s registers come +56.0 ps from the top's mean
+  (limit 47.2 ps), so the spread over the partitions' registers is 76.2 ps;
+  the tree stage saw +37.0 ps on placement estimates and did not move the
+  pin. This is the review table's R9 case (far slices apart).
+- Revision B's margin input (`cfg_peak_margin[1]` into the search): setup
+  -0.3 ps at the top on the search's view and -4.5 ps in flat timing in
+  `release_r3`, +16.6 ps or better in `release_r2`. It moves with the
+  search's build.
 - Repeatable builds: the tree stage gives a different database from the
   same placement at 4 threads (the tree builder's sink clusters and the
   mirroring step; `release_r3` record). Only one thread with address
