@@ -322,10 +322,15 @@ fails three:
      - 79.8 ps
      - at most 47.2 ps (the sign-off's clocks item)
 
-The tree stage left ``u_slice3``'s registers +37.0 ps from the top's mean
-on placement estimates, outside the 13 ps it allows, and logged no move of
-that pin; extracted, they come +56.0 ps. Why the pin was not moved was not
-found in this session. This is
+The tree stage's log shows why. Its first loop moves late partition pins
+up the tree and ended with ``u_slice3`` at +5.1 ps from the top's mean of
+826.1 ps. Its second loop then put pad buffers in front of the four early
+pins (the search and slices 0 to 2), which took their wires off the nets
+that also clock the top's own registers, and the top's mean fell to
+794.2 ps. ``u_slice3``, unbuffered, was left at +37.0 ps, and the first loop
+does not run again; extracted, it comes +56.0 ps. The fix in view is to
+repeat both loops until neither changes anything (or to buffer every
+partition pin before aligning them). Not built. This is
 the review table's R9 case (far slices apart), which the new spread row
 (``e982409``) was written to show, and which the per-partition row shows
 too. The other rows pass: outline 6.07:1, channels 9.936 um, utilization,

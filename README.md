@@ -104,6 +104,13 @@ Closed:
 - `make handoff` for every view of both revisions at all three levels
   built on `release_r3`'s databases (`make handoff`, 3 minutes) (`build/handoff`, not committed); integration notes
   (`doc/integration.rst`).
+- `make targets` holds the partitions' registers (clock pin plus view
+  insertion) to the port register bound, against the top's mean and against
+  each other, and records the pin spread (`e982409`). The former row held
+  the clock pins themselves within 47.15 ps, which the clock plan rules out
+  (the top's tree balances against each view's insertion delay, and the
+  slice's and the search's differ by about 90 ps); it was replaced, not
+  met.
 - Own checks: turnaround, four-state and scan shift (both revisions) pass
   on `release_r3`; flat timing passed in both revisions in `release_r2`;
   `make targets` passes 26 of 29 rows on `release_r3`.
@@ -120,8 +127,11 @@ Open (figures on `signoff/pending`):
   registers 61 ps later and the enable check 49 ps better. Neither is built.
 - `make targets`: `u_slice3`'s registers come +56.0 ps from the top's mean
   (limit 47.2 ps), so the spread over the partitions' registers is 76.2 ps;
-  the tree stage saw +37.0 ps on placement estimates and did not move the
-  pin. This is the review table's R9 case (far slices apart).
+  the tree stage's pad buffers on the other four pins took their wires off
+  the top's clock nets, so the top's mean fell 32 ps after `u_slice3`'s pin
+  had been aligned, and the alignment does not run again. This is the
+  review table's R9 case (far slices apart). Fix in view (repeat the
+  alignment until it settles), not built.
 - Revision B's margin input (`cfg_peak_margin[1]` into the search): setup
   -0.3 ps at the top on the search's view and -4.5 ps in flat timing in
   `release_r3`, +16.6 ps or better in `release_r2`. It moves with the
