@@ -101,9 +101,9 @@ Closed:
   revision-B cases: design, bench and mutants pass at every level on
   revision B; the peak rule is a bit-serial compare (+142 cells, +7 flops in
   synthesis, limit 300).
-- `make handoff` for every view of both revisions at all three levels
-  built on `release_r3`'s databases (`make handoff`, 3 minutes) (`build/handoff`, not committed); integration notes
-  (`doc/integration.rst`).
+- `make handoff` wrote every view of both revisions at all three levels
+  from `release_r3`'s databases in 3 minutes (`build/handoff`, not
+  committed); integration notes (`doc/integration.rst`).
 - `make targets` holds the partitions' registers (clock pin plus view
   insertion) to the port register bound, against the top's mean and against
   each other, and records the pin spread (`e982409`). The former row held
@@ -124,7 +124,9 @@ Open (figures on `signoff/pending`):
   balance the top's port registers apart on global-route estimates, as the
   search does. An STA trial on `release_r3`'s routed top with three BUFx2
   ahead of the gate's clock pin (new nets without wires) moved the 128
-  registers 61 ps later and the enable check 49 ps better. Neither is built.
+  registers 61 ps later and the enable check 49 ps better. A scratch run
+  of the search's procedure at the top stopped in its second round of
+  global routes, so it needs work first; nothing of this is built.
 - `make targets`: `u_slice3`'s registers come +56.0 ps from the top's mean
   (limit 47.2 ps), so the spread over the partitions' registers is 76.2 ps;
   the tree stage's pad buffers on the other four pins took their wires off
