@@ -305,6 +305,10 @@ if {$level eq "bre_top"} {
 # Sink clusters of at most 16 within 30 um: at 24 and 40 um a leaf buffer in
 # the search drove 17 sinks over 43 um with 79 ps of clock slew at TT (the
 # limit is 60; route_r1).
+# The tree builder runs on one thread, which with address randomization off
+# (flow/pnr.mk) builds the same tree every run: on four threads, two runs of
+# one slice from the same placement differed in their sink clusters.
+set_thread_count 1
 clock_tree_synthesis {*}$tree_options \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
@@ -313,6 +317,7 @@ clock_tree_synthesis {*}$tree_options \
   -sink_clustering_max_diameter 30 \
   -apply_ndr none \
   -dont_use_dummy_load
+set_thread_count $::env(THREADS)
 
 # At the top, the tree builder drops some buffers over the partitions, where
 # there are no rows, and the legalizer gave up on eight of them (DPL-0036).
@@ -390,27 +395,8 @@ proc mean_arrival {pins} {
 # mean, and those behind the result clock gate, fed from a leaf of the tree,
 # 72 ps over (route_r4). They form groups of their own and are lifted to the
 # mean only, and a clock gate whose port registers come late takes its clock
-# one level further up the tree.
-proc port_register_pins {} {
-  set pins {}
-  foreach path_end [find_timing_paths -from [all_inputs -no_clocks] \
-                      -group_path_count 100000 -endpoint_path_count 1] {
-    lappend pins [$path_end pin]
-  }
-  foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 100000 \
-                      -endpoint_path_count 50 -unique_paths_to_endpoint] {
-    lappend pins [lindex [[$path_end path] pins] 0]
-  }
-  set found {}
-  foreach pin $pins {
-    set cell [get_cells -of_objects $pin]
-    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
-    if {[llength $clock_pin] && ![string match ICG* [get_property $cell ref_name]]} {
-      dict set found [get_full_name $clock_pin] $clock_pin
-    }
-  }
-  return $found
-}
+# one level further up the tree. The registers come from port_register_pins
+# (flow/groups.tcl).
 
 proc register_mean {groups} {
   set pins {}
@@ -725,57 +711,78 @@ proc top_register_pins {{with_early 0}} {
 # moves up its chain of pads and trunk buffers one net a round, measured at
 # the pin: moved in one step by the arrival at each driver's output, slice 1
 # came out 100 ps late, since the wire from a pad to a partition's pin
-# (22 fF) took 50 to 90 ps. Pads then take up what is left early.
+# (22 fF) took 50 to 90 ps. An early pin takes a pad in front of it.
+# Each pin first gets a drive buffer of its own, and the drive buffer's
+# input is what moves, so that a move or a pad changes the top's clock nets
+# by one buffer's input and not by a partition's clock pin (21 fF). In
+# release_r3 the pins moved themselves and the pads went in after the
+# moves: the pads took four pins' loads off the chains, the top's mean fell
+# 32 ps, and u_slice3, aligned at +5.1 ps before, was left 37 ps late. The
+# rounds now go on, moving, padding or taking a pad out again, until every
+# pin is within half a pad of the mean.
 if {$level eq "bre_top"} {
   set partition_cells [get_cells -filter "ref_name =~ bre_*"]
-  for {set round 0} {$round < 8} {incr round} {
-    estimate_parasitics -placement
-    set mean [mean_arrival [top_register_pins]]
-    set moved 0
-    foreach cell $partition_cells {
-      set pin [get_pins [get_full_name $cell]/clk]
-      set offset [expr {[get_property $pin arrival_max_rise] + [view_insertion [get_property $cell ref_name]] - $mean}]
-      if {$offset <= 13} {
-        continue
-      }
-      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-      if {$driver eq "NULL"} {
-        continue
-      }
-      set inst [$driver getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set net [get_nets [[[$inst findITerm A] getNet] getName]]
-      disconnect_pin [get_nets -of_objects $pin] $pin
-      connect_pin $net $pin
-      incr moved
-      utl::report [format "cts: round %d, %s registers %+.1f ps from the top's mean %.1f ps, clock pin moved up to %s" \
-        $round [get_full_name $cell] $offset $mean [get_full_name $net]]
-    }
-    if {!$moved} {
-      break
-    }
+  foreach cell $partition_cells {
+    set pin [get_pins [get_full_name $cell]/clk]
+    insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+      -buffer_cell BUFx4_ASAP7_75t_L -location [pin_xy $pin] \
+      -buffer_name clk_partition_drive -net_name clk_partition_drive_net
+    set drive([get_full_name $cell]) [inserted_buffer $pin]
   }
-  for {set round 0} {$round < 8} {incr round} {
+  set settled 0
+  for {set round 0} {$round < 16} {incr round} {
     estimate_parasitics -placement
     set mean [mean_arrival [top_register_pins]]
-    set added 0
+    set changed 0
     foreach cell $partition_cells {
-      set pin [get_pins [get_full_name $cell]/clk]
+      set name [get_full_name $cell]
+      set pin [get_pins $name/clk]
       set offset [expr {[get_property $pin arrival_max_rise] + [view_insertion [get_property $cell ref_name]] - $mean}]
-      if {$round == 0 || $offset < -13} {
-        utl::report [format "cts: round %d, %s registers %+.1f ps from the top's mean %.1f ps" \
-          $round [get_full_name $cell] $offset $mean]
-      }
-      if {$offset < -13} {
+      set action ""
+      if {$offset > 13} {
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        set driver_name [[$driver getInst] getName]
+        if {[string match clk_partition_pad* $driver_name]} {
+          # The pad nearest the pin comes out again.
+          set pad_input [get_nets [[[[$driver getInst] findITerm A] getNet] getName]]
+          set pad_output [get_nets -of_objects $pin]
+          disconnect_pin $pad_output $pin
+          connect_pin $pad_input $pin
+          delete_instance [get_cells $driver_name]
+          delete_net $pad_output
+          set action "pad $driver_name taken out"
+        } else {
+          set input [get_pins $drive($name)/A]
+          set upper [[[sta::sta_to_db_pin $input] getNet] getFirstOutput]
+          if {$upper eq "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} {
+            utl::report [format "cts: round %d, %s registers %+.1f ps from the top's mean %.1f ps, no buffer above its drive to move past" \
+              $round $name $offset $mean]
+            continue
+          }
+          set net [get_nets [[[[$upper getInst] findITerm A] getNet] getName]]
+          disconnect_pin [get_nets -of_objects $input] $input
+          connect_pin $net $input
+          set action "drive moved up to [get_full_name $net]"
+        }
+      } elseif {$offset < -13} {
+        # A buffer goes in only on consistent estimates: after a move in
+        # the same round, insert_buffer stopped the session (EST-0104).
+        if {$changed} {
+          estimate_parasitics -placement
+        }
         insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
           -buffer_cell BUFx4_ASAP7_75t_L -location [pin_xy $pin] \
           -buffer_name clk_partition_pad -net_name clk_partition_pad_net
-        incr added
+        set action "pad added"
+      }
+      if {$action ne ""} {
+        incr changed
+        utl::report [format "cts: round %d, %s registers %+.1f ps from the top's mean %.1f ps, %s" \
+          $round $name $offset $mean $action]
       }
     }
-    if {!$added} {
+    if {!$changed} {
+      set settled 1
       break
     }
   }
@@ -785,6 +792,9 @@ if {$level eq "bre_top"} {
     set pin [get_pins [get_full_name $cell]/clk]
     utl::report [format "cts: %s registers %+.1f ps from the top's mean %.1f ps" [get_full_name $cell] \
       [expr {[get_property $pin arrival_max_rise] + [view_insertion [get_property $cell ref_name]] - $mean}] $mean]
+  }
+  if {!$settled} {
+    utl::warn FLW 60 "cts: the partitions' clock pins had not settled after $round rounds"
   }
   set early_target [mean_arrival [top_register_pins]]
   utl::report [format "cts: %d chains of snapshot input registers, lifted to %.1f ps" [llength $early_chains] $early_target]
@@ -843,8 +853,11 @@ unset_dont_use {HB*xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 set_dont_use {HB*xp67_ASAP7_75t_*}
 repair_timing -setup -setup_margin 10 -repair_tns 100
+# No mirroring pass here: even with the tree built on one thread, its
+# choices differed between runs of one slice from the same placement
+# (5,206 to 5,208 cells mirrored, for 0.9% of wire length), and without it
+# four runs gave the same database.
 detailed_placement {*}$legalize_options
-optimize_mirroring
 check_placement -verbose
 
 # REPORT

@@ -88,3 +88,36 @@ proc buffer_groups {net groups cell prefix {reach 50}} {
   }
   return $buffers
 }
+
+# PORT REGISTERS
+# The registers that a path from an input ends on or a path to an output
+# starts from, as a dict of their clock pins by name; clock gates are left
+# out. A path's pins run from its end back through the launching clock
+# network, so the register that starts an output path is found from the
+# path's start, not from its first pin: read from the first pin, the list
+# held no output register at all (release_r3: the top's 128 res_data
+# registers came 80 ps ahead of the mean at sign-off, and neither the tree
+# stage nor the hold stage's clock step had counted them).
+proc port_register_pins {} {
+  set pins {}
+  foreach path_end [find_timing_paths -from [all_inputs -no_clocks] \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend pins [$path_end pin]
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 100000 \
+                      -endpoint_path_count 50 -unique_paths_to_endpoint] {
+    lappend pins [[[$path_end path] start_path] pin]
+  }
+  set found {}
+  foreach pin $pins {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set inst [$pin instance]
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {[llength $clock_pin] && ![string match ICG* [get_property $inst ref_name]]} {
+      dict set found [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  return $found
+}

@@ -110,31 +110,7 @@ proc legalize_and_keep {block before saved output} {
 }
 
 # PORT REGISTERS
-# As in the tree stage: the registers that a path from an input starts or
-# a path to an output ends on.
-proc port_register_pins {} {
-  set pins {}
-  foreach path_end [find_timing_paths -from [all_inputs -no_clocks] \
-                      -group_path_count 100000 -endpoint_path_count 1] {
-    lappend pins [$path_end pin]
-  }
-  foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 100000 \
-                      -endpoint_path_count 50 -unique_paths_to_endpoint] {
-    lappend pins [lindex [[$path_end path] pins] 0]
-  }
-  set found {}
-  foreach pin $pins {
-    set cell [get_cells -of_objects $pin]
-    if {[llength $cell] != 1} {
-      continue
-    }
-    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
-    if {[llength $clock_pin] && ![string match ICG* [get_property $cell ref_name]]} {
-      dict set found [get_full_name $clock_pin] $clock_pin
-    }
-  }
-  return [dict values $found]
-}
+# As in the tree stage (flow/groups.tcl).
 
 proc mid_arrival {pin} {
   set early [get_property $pin arrival_min_rise]
@@ -162,7 +138,7 @@ if {$step eq "clock"} {
   # about 36 ps later at SS, and in route_r8 this step then shed 304 step
   # buffers and left two snapshot registers 56 ps before the mean.
   set groups {}
-  foreach pin [port_register_pins] {
+  foreach pin [dict values [port_register_pins]] {
     set arrival [mid_arrival $pin]
     if {![string is double -strict $arrival]} {
       continue
@@ -182,6 +158,72 @@ if {$step eq "clock"} {
   set shed 0
   set added 0
   set left {}
+
+  # A clock gate whose port register groups all come early takes step
+  # buffers ahead of its own clock pin, one for each 20 ps that its earliest
+  # register misses the window by, while its latest stays inside it. Its
+  # enable check then gains what its registers gain: in release_r3 the
+  # output stage's gate came high in its branch of the tree, its 128
+  # res_data registers 80 ps before the mean at sign-off (limit 47.15 ps)
+  # and its enable from res_ready 18.4 ps short of setup. Three step
+  # buffers ahead of the gate moved them 61 ps later in a timing trial, and
+  # the enable check 49 ps better; step buffers ahead of each group's own
+  # buffer would have left the enable check as it was.
+  set group_count [dict size $groups]
+  set gate_ranges {}
+  dict for {name arrivals} $groups {
+    set inst [$block findInst $name]
+    set gate ""
+    for {set depth 0} {$depth < 12 && $inst ne "NULL"} {incr depth} {
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set gate [$inst getName]
+        break
+      }
+      if {![string match BUF* $master]} {
+        break
+      }
+      set upper [[[$inst findITerm A] getNet] getFirstOutput]
+      set inst [expr {$upper eq "NULL" ? "NULL" : [$upper getInst]}]
+    }
+    if {$gate eq ""} {
+      continue
+    }
+    set earliest [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}]
+    set latest [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]
+    if {[dict exists $gate_ranges $gate]} {
+      lassign [dict get $gate_ranges $gate] names gate_earliest gate_latest
+      set earliest [expr {min($earliest, $gate_earliest)}]
+      set latest [expr {max($latest, $gate_latest)}]
+    } else {
+      set names {}
+    }
+    dict set gate_ranges $gate [list [linsert $names end $name] $earliest $latest]
+  }
+  set delayed 0
+  dict for {gate range} $gate_ranges {
+    lassign $range names earliest latest
+    if {$earliest >= -$window} {
+      continue
+    }
+    set count [expr {min(int(ceil((-$window - $earliest) / $step_delay)), int(floor(($window - $latest) / $step_delay)))}]
+    if {$count < 1} {
+      continue
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      set pin [get_pins $gate/CLK]
+      insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+        -buffer_cell BUFx2_ASAP7_75t_L -location [pin_xy $pin] -buffer_name clk_step_gate -net_name clk_step_gate_net
+    }
+    foreach name $names {
+      dict unset groups $name
+    }
+    incr added $count
+    incr delayed
+    utl::report [format "hold: clock gate %s, %d port register groups at %+.1f to %+.1f ps, %d step buffers ahead of it" \
+      $gate [llength $names] $earliest $latest $count]
+  }
+
   dict for {name arrivals} $groups {
     set latest [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]
     set earliest [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}]
@@ -287,13 +329,13 @@ if {$step eq "clock"} {
     utl::report [format "hold: clock gate %s, port registers up to %+.1f ps over the window, %d levels up" $name $excess $moved]
   }
 
-  utl::report [format "hold: registers' mean %.1f ps, %d port register groups, %d step buffers shed, %d added, %d clock gates raised" \
-                 $mean [dict size $groups] $shed $added $raised]
+  utl::report [format "hold: registers' mean %.1f ps, %d port register groups, %d step buffers shed, %d added, %d clock gates raised, %d delayed" \
+                 $mean $group_count $shed $added $raised $delayed]
   dict for {name reason} $left {
     utl::report "hold: left $name ($reason)"
   }
   set arrivals {}
-  foreach pin [port_register_pins] {
+  foreach pin [dict values [port_register_pins]] {
     set arrival [mid_arrival $pin]
     if {[string is double -strict $arrival]} {
       lappend arrivals $arrival

@@ -4,7 +4,11 @@ THREADS ?= 4
 # count, since it is part of every stage's key.
 PARTITION_THREADS ?= $(THREADS)
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
-OPENROAD ?= openroad
+# OpenROAD runs with address randomization off: the tree builder orders
+# its sink clusters by address, and two runs of one slice's tree stage from
+# the same placement differed (release_r3) until it ran on one thread in a
+# process without randomization (flow/cts.tcl).
+OPENROAD ?= setarch $(shell uname -m) -R openroad
 STAGE ?= bash flow/stage.sh
 
 BUILD_DIR := build/$(LEVEL)
