@@ -96,18 +96,6 @@ $(REVB_BUILD)/start.odb: revb_top_views FORCE
 	    > $(REVB_BUILD)/logs/revb_start.log 2>&1 || { tail -n 20 $(REVB_BUILD)/logs/revb_start.log; exit 1; }'
 REVB_TOUCHUP_INPUT := start.odb
 
-# HOLD
-# The revision-B views can differ from the base's at the ports (the search's
-# margin register gains an enable, and each partition's ECO routing and
-# touchup can move its port paths), so hold is read again in one-corner
-# sessions per mode and repaired with delay cells as in the base. Every
-# endpoint under the stage's 10 ps margin gets a cell, which counts against
-# the limit.
-$(REVB_BUILD)/hold.odb: $(REVB_BUILD)/touchup.odb $(call corner_libs,SS) $(call corner_libs,FF) $(HOLD_SEQ_LIBS) FORCE
-	$(STAGE) $(REVB_BUILD)/hold.key $@ "$(SETTINGS)" $(HOLD_STAGE_INPUTS) $< $(REVB_TOP_VIEWS) -- \
-	  sh -c 'rm -f $(REVB_BUILD)/hold_misses_*.txt && \
-	    $(call hold_sessions,$(REVB_BUILD),touchup.odb,step func && step shift && step repair && route hold)'
-
 # CELL COUNT
 # Touchup and hold repair together must stay within the top's ECO limit,
 # which finish waits for.
@@ -132,6 +120,20 @@ REVB_TOUCHUP_INPUT ?= eco.odb
 $(REVB_BUILD)/touchup.odb: export TOUCHUP_FROZEN := 1
 $(REVB_BUILD)/touchup.odb: $(REVB_BUILD)/$(REVB_TOUCHUP_INPUT) FORCE
 	$(call touchup_stage,$@,$< flow/corners.tcl flow/kept_routing.tcl flow/groups.tcl $(SDC_INPUTS) $(REVB_TOP_VIEWS))
+
+# HOLD
+# Every level of revision B goes through the hold stage's one-corner
+# steps, as the base does (flow/pnr.mk). At the top, the revision-B views
+# can differ from the base's at the ports (the search's
+# margin register gains an enable, and each partition's ECO routing and
+# touchup can move its port paths), so hold is read again in one-corner
+# sessions per mode and repaired with delay cells as in the base. Every
+# endpoint under the stage's 10 ps margin gets a cell, which counts against
+# the limit.
+$(REVB_BUILD)/hold.odb: $(REVB_BUILD)/touchup.odb $(call corner_libs,SS) $(call corner_libs,FF) $(HOLD_SEQ_LIBS) FORCE
+	$(STAGE) $(REVB_BUILD)/hold.key $@ "$(SETTINGS)" $(HOLD_STAGE_INPUTS) $< $(REVB_TOP_VIEWS) -- \
+	  sh -c 'rm -f $(REVB_BUILD)/hold_misses_*.txt && \
+	    $(call hold_sessions,$(REVB_BUILD),touchup.odb,step func && step shift && step repair && route hold)'
 
 $(REVB_BUILD)/final.odb: $(REVB_BUILD)/$(FINISH_INPUT) FORCE
 	$(call run_stage,finish,$@,$< flow/corners.tcl $(SDC_INPUTS) $(REVB_TOP_VIEWS))

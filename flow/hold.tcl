@@ -1,4 +1,6 @@
-# HOLD STAGE (top)
+# HOLD STAGE
+# Every level takes the one-corner steps below; the clock step is the
+# top's alone.
 # With both corners loaded, a session gives the divided AXI4-Lite clock the
 # slow corner's latency up to its divider at the fast corner too, and the
 # ECO and touchup stages read the function mode only. Sign-off reads one
@@ -102,7 +104,9 @@ proc legalize_and_keep {block before saved output} {
   global_connect
   clear_routing $block
   set_global_routing_layer_adjustment M2-$::env(MAX_LAYER) 0.3
-  set_global_routing_layer_adjustment M6-M7 0.1
+  if {$::env(MAX_LAYER) eq "M7"} {
+    set_global_routing_layer_adjustment M6-M7 0.1
+  }
   global_route -congestion_iterations 50 -congestion_report_file [file rootname $output]_congestion.rpt
   set rerouted [restore_routing $block $saved]
   utl::report "hold: [llength $rerouted] nets left to route"
@@ -230,8 +234,14 @@ if {$step eq "clock"} {
     if {$latest <= $window && $earliest >= -$window} {
       continue
     }
+    # Step buffers are shed only ahead of the local buffers that the tree
+    # stage put in (its port buffers in the search), and added ahead of any
+    # buffer: in release_r4 the search's early port registers (-38.6 to
+    # -48.6 ps at sign-off's mean) sat on the tree builder's own leaves.
     set local [$block findInst $name]
-    if {![regexp {^clk_(local|early)} $name]} {
+    set on_local [regexp {^clk_(local|early|port)} $name]
+    set early_only [expr {$earliest < -$window && $latest <= $window}]
+    if {!$on_local && !($early_only && [string match BUF* [[$local getMaster] getName]])} {
       dict set left $name [format "%+.1f to %+.1f ps, not on a local buffer" $earliest $latest]
       continue
     }

@@ -206,19 +206,22 @@ $(BUILD_DIR)/touchup.odb: $(BUILD_DIR)/eco.odb FORCE
 
 # The two-corner sessions give the top's divided clock the slow corner's
 # latency up to its divider at the fast corner too, and they read the
-# function mode only. The top's hold stage then reads one corner at a time
-# in each mode, as sign-off does: its clock step adds step buffers ahead of
-# port register groups that the ECO stage and touchup left early, and its
-# repair puts delay cells on what the touchup left.
-ifeq ($(LEVEL),bre_top)
+# function mode only. The hold stage then reads one corner at a time in each
+# mode, as sign-off does: its clock step adds step buffers ahead of port
+# register groups that the ECO stage and touchup left early, and its repair
+# puts delay cells on what the touchup left.
+# The partitions take the same stage. Their sessions with both corners
+# loaded count the port budgets from the register nearest the mean at both
+# corners at once, where sign-off takes the one nearest the fast corner's
+# mean alone: in release_r4 the search's flow read +14.4 ps of hold and
+# sign-off -16.5 ps at FF (scan_in[4] to part_error's SI, 71 endpoints).
+# Its port registers also spread 48.6 ps at sign-off (input_re[48] early),
+# after the tree stage had balanced them on global-route estimates.
 $(BUILD_DIR)/hold.odb: $(BUILD_DIR)/touchup.odb $(HOLD_SEQ_LIBS) FORCE
 	$(STAGE) $(BUILD_DIR)/hold.key $@ "$(SETTINGS)" $(HOLD_STAGE_INPUTS) $< -- \
 	  sh -c 'rm -f $(BUILD_DIR)/hold_misses_*.txt && \
 	    $(call hold_sessions,$(BUILD_DIR),hold_final_clock.odb,HOLD_CLOCK_PASS=final step clock touchup.odb && route hold_final_clock && step func && step shift && step repair && route hold)'
 export FINISH_INPUT := hold.odb
-else
-export FINISH_INPUT := touchup.odb
-endif
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(FINISH_INPUT) FORCE
 	$(call run_stage,finish,$@,$< flow/corners.tcl $(SDC_INPUTS))
