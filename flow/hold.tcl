@@ -444,9 +444,24 @@ dict for {name slack} $worst {
   # A delay cell takes about three times as long at the slow corner
   # (HB4xp67: 127 ps at SS on a snapshot input in route_r7's tree stage).
   set setup [get_property $pin slack_max]
-  if {![string is double -strict $setup] || $setup < 3 * $covered + 10} {
-    dict set skipped $name "setup slack $setup ps"
+  if {![string is double -strict $setup]} {
+    dict set skipped $name "no setup slack"
     continue
+  }
+  if {$setup < 3 * $covered + 10} {
+    # A real miss that the smallest cell covers takes that cell alone,
+    # without the margin, where setup allows twice its delay: the smallest
+    # cell is about twice as slow at SS as at FF (HB1xp67_ASAP7_75t_R, 13
+    # and 26 ps into 1.4 fF at 10 ps of slew, in the kit's Liberty). In
+    # release_r4 six snapshot inputs were left at -2.9 ps of hold at the top
+    # with 55 to 59 ps of setup, under the 61 ps that the full margin asked.
+    lassign [lindex $hold_cells 0] small_cell small_delay
+    if {$slack < 0 && $small_delay >= -$slack && $setup >= 2 * $small_delay + 10} {
+      set cells [list $small_cell]
+    } else {
+      dict set skipped $name "setup slack $setup ps"
+      continue
+    }
   }
   foreach cell $cells {
     insert_buffer -buffer_cell $cell -load_pins $pin -location [pin_xy $pin] \
