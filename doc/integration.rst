@@ -353,22 +353,19 @@ every chain of every level, the top's full chains included, and passed on
 Open items
 ----------
 
-The partitions are signed off, both revisions, in two clean runs
-(``release_r2`` and ``release_r3``). The top was signed off in ``route_r9``
-and is not signed off in ``release_r3``: the output stage's clock gate and
-its ``res_data`` registers came out about 80 ps ahead of the top's other
-registers, which fails the port register spread (79.8 ps against
-47.15 ps) and the gate's enable check from ``res_ready`` (setup -18.4 ps).
-An integrator taking these views should treat ``res_data`` and
-``res_ready`` as open. ``signoff/pending`` holds each open row with its
-figure.
+The partitions were signed off, both revisions, in two clean runs
+(``release_r2`` and ``release_r3``); the top was signed off in
+``route_r9``. In ``release_r4`` the top's setup and clock items pass (the
+output stage's gate and ``u_slice3``'s clock of ``release_r3`` are mended),
+but the top misses hold by 2.9 ps at FF on six snapshot inputs, the slice
+misses setup by 1.1 ps inside a lane, and the search misses hold by
+16.5 ps on its scan inputs and its port register spread by 1.5 ps. The
+flow fixes for all of these are committed after ``release_r4`` and were
+passed by the sign-off command on scratch rebuilds of the partitions, not
+yet in a clean run. An integrator taking ``release_r4``'s views should
+treat the snapshot inputs' hold and the search's scan inputs as open.
+``signoff/pending`` holds each open row with its figure.
 
-* ``u_slice3``'s registers are clocked 56.0 ps after the top's registers
-  at SS in ``release_r3`` (the bound is 47.2 ps), so its port paths to the
-  top's channel flops carry that skew.
-* The tree stage does not give the same database twice from one placement,
-  so two clean runs of the same commit can differ in their clock trees
-  (``release_r2`` passed the items above).
 * The flow's own timing report of the top, with both corners in one
   session, shows the divided clock with the slow corner's delays at the
   fast corner; its hold figures on ``axil_clk`` paths are not the

@@ -573,6 +573,56 @@ at FF). Overflow is the total of global routing with a layer adjustment of
      - 0 (224 of 1,120 windows)
      - 96,908
      - `release_r3.rst`
+   * - ``release_r4``
+     - ``bre_slice``
+     - ``make signoff`` of ``c39e6c8`` (the recipe stopped by us after the top's layout, the rest by hand); ``SIGNOFF FAIL`` on slack: the touchup's slew buffer judged on placement estimates
+     - -1.1
+     - -0.001
+     - +14.0
+     - 0
+     - 0
+     - 8,694
+     - `release_r4.rst`
+   * - ``release_r4``
+     - ``bre_search``
+     - ``SIGNOFF FAIL`` on slack (hold -16.5 ps on the scan inputs, read +14.4 ps by the flow), clocks (port register spread 48.6 ps) and record
+     - +42.3
+     - 0
+     - -16.5
+     - 0
+     - 0
+     - 9,312
+     - `release_r4.rst`
+   * - ``release_r4``
+     - ``bre_slice`` revision B
+     - ``SIGNOFF PASS``
+     - +11.8
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 8,706
+     - `release_r4.rst`
+   * - ``release_r4``
+     - ``bre_search`` revision B
+     - ``SIGNOFF FAIL`` on slack, clocks and record, as the base
+     - +19.8
+     - 0
+     - -17.1
+     - 0
+     - 0
+     - 9,337
+     - `release_r4.rst`
+   * - ``release_r4``
+     - ``bre_top``
+     - built on the partitions above; setup and clocks met (the output stage's gate delayed on the routed extraction); ``SIGNOFF FAIL`` on levels (the partitions), open on hold (-2.9 ps at six snapshot inputs), and clocks and record on stale pending rows alone
+     - +4.9
+     - 0
+     - -2.9
+     - 0
+     - 0 (sign-off's windows)
+     - 96,091
+     - `release_r4.rst`
 
 Partition areas include their four SRAMs (5,618 um2), and the top's includes
 its five partitions as blocks (91,408 um2; in ``release_r3`` the sign-off

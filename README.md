@@ -7,44 +7,55 @@ block is a 6:1 strip in ASAP7 at 1.06 GHz with three levels: four antenna-group
 slices (`bre_slice`), one beam-search partition (`bre_search`) and the top
 (`bre_top`), with 20 single-port SRAMs in all.
 
-![Routed top](runs/release_r3/final_bre_top.png)
+![Routed top](runs/release_r4/final_bre_top.png)
 
-*The routed top of run `release_r3`, commit `e982409` (west end on the left: snapshot input,
+*The routed top of run `release_r4`, commit `c39e6c8` (west end on the left: snapshot input,
 AXI4-Lite registers and beat bank 0; then slices 0 and 1, the search, and
 the mirrored slices 2 and 3; picture by `flow/finish.tcl`, reduced).*
 
 ## Status
 
-Session 15 ran one `make signoff` from a clean checkout of commit `e982409`
-(run `release_r3`, see `runs/release_r3.rst`). Every partition of both
-revisions is signed off: `SIGNOFF PASS bre_slice: 28 passed`, `SIGNOFF
-PASS bre_search: 27 passed`, `SIGNOFF PASS bre_slice-revb: 29 passed`,
-`SIGNOFF PASS bre_search-revb: 29 passed`. The search's first run failed
-only its record item (setup +20.4 ps against `release_r1`'s recorded
-+39.5 ps, 0.2 ps outside the 2% bound, since the search does not rebuild
-the same from one run to the next); it was run again by hand with
-`--record` on the same database before the top's run started.
+Session 16 ran `make signoff` from a clean checkout of commit `c39e6c8`
+(run `release_r4`, see `runs/release_r4.rst`), which carries the fixes for
+`release_r3`'s top: output registers counted as port registers (the list
+had held none), a clock gate whose port registers all come early delayed
+by step buffers on the routed extraction, the partitions' clock pins
+aligned until they settle, and a repeatable tree stage (the tree builder
+on one thread, OpenROAD under `setarch -R`, no mirroring pass). The
+target's recipe was stopped by our own mistake after the partitions and
+the base top's layout were built; the top's sign-off, revision B's top and
+the own checks were then run by hand with the recipe's commands (the run
+record says how).
 
-The top is not signed off: `SIGNOFF FAIL bre_top (not signed off): 26
-passed; failed: slack, clocks, record`. The three items have one cause.
-The output stage's clock gate (`_8010_`) came out high in the east branch
-of the top's tree, clocked at 506 ps at SS, and its 128 `res_data` port
-registers at 671 ps against the top's mean of 751 ps. The port register
-spread is therefore 79.8 ps (limit 47.15 ps), the gate's enable check from
-`res_ready` misses setup by 18.4 ps, and the record item fails on that
-setup figure. `release_r2`, built from the same scripts, had a spread of
-36.8 ps and passed, because the tree stage does not build the same tree
-twice (below). Flat timing fails on the same path (setup -18.4 ps) and
-passes everything else (hold +1.1 ps at FF). The three items stand on
-`signoff/pending` with their figures. Revision B's top carries the same
-tree and fails the same three items (`SIGNOFF FAIL bre_top-revb (not signed
-off): 27 passed; failed: slack, clocks, record`); its margin input misses
-setup by 0.3 ps as well.
+The top's two `release_r3` misses are closed at sign-off: setup +4.9 ps
+(was -18.4 ps at the output stage's clock gate) and every clock item
+passes (the port register spread was 79.8 ps), in both revisions. The top
+still fails hold by 2.9 ps at FF on six snapshot inputs (the hold stage's
+repair left them for lack of setup room) and its levels item, since the
+partitions are not signed off; revision B's margin input, -0.3 ps in
+`release_r3`, passes.
+`SIGNOFF FAIL bre_top (not signed off): 25 passed; failed: clocks, levels,
+record; open: slack`: clocks and record fail only on their pending rows
+from `release_r3`, under which nothing failed any more (removed since),
+levels on the partitions' runs. Revision B's top reads the same slack and
+clocks; its sign-off was still running at this commit.
 
-`make signoff` exited with an error: besides the tops, flat timing of both
-revisions fails on the same gate (and revision B's on its margin input,
--4.5 ps), and `make targets` fails 3 of 29 rows (below). Turnaround,
-four-state, scan shift of both revisions and `make handoff` pass.
+Both partitions failed, on causes the run showed and the flow did not
+see: the slice by 1.1 ps of setup (`SIGNOFF FAIL bre_slice (not signed
+off): 27 passed; failed: slack`; the touchup's slew buffer, judged on
+placement estimates), the search by 16.5 ps of hold at FF on its scan
+inputs, 48.6 ps of port register spread (limit 47.15 ps) and its record
+(`SIGNOFF FAIL bre_search (not signed off): 25 passed; failed: slack,
+clocks, record`; its two-corner sessions read the port budgets against
+another reference register than sign-off does, and its early port
+registers sat on the tree builder's own leaves). Revision B's slice passed
+(`SIGNOFF PASS bre_slice-revb: 29 passed`); revision B's search failed as
+the base did. Commits `02b388d` and `0142a88` mend these in the flow: the
+partitions now take the top's one-corner hold stage with its clock step,
+and the touchup runs a second pass on its routed extraction. Rebuilt in a
+scratch folder from their touchup databases (not a clean run), the search
+passed every item of the sign-off command but record, whose figures moved,
+and the slice gave `SIGNOFF PASS bre_slice: 28 passed` (setup +5.8 ps).
 
 The last signed-off top is still run `route_r9`'s (`SIGNOFF PASS bre_top:
 29 passed`, commit `49635d7`, recorded). Release 1.0 is not declared.
@@ -57,25 +68,25 @@ the freeze for the reasons that run `route_r3` gave (beat relays, one
 register per AXI4-Lite response, a packed `recent_q`; see the
 specification, RTL freeze).
 
-Targets against the measured results of run `release_r3` (commit `e982409`):
+Targets against the measured results of run `release_r4` (commit `c39e6c8`):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock 943 ps at SS | setup slack >= 0 | slice +22.2 ps, search +20.4 ps; top -18.4 ps (`res_ready` to the output stage's clock gate; open) | `release_r3` |
-| hold, every corner | slack >= 0 | slice +14.5 ps, search +10.2 ps, top +7.9 ps (FF, shift) | `release_r3` |
+| core clock 943 ps at SS | setup slack >= 0 | slice -1.1 ps (open), search +42.3 ps, top +4.9 ps | `release_r4` |
+| hold, every corner | slack >= 0 | slice +14.0 ps; search -16.5 ps (FF, scan inputs; open); top -2.9 ps (FF, six snapshot inputs; open) | `release_r4` |
 | snapshot period | at most 530 cycles | 529 cycles | bench `test=workload` |
-| coarse-to-zoom turnaround | at most 18 cycles | 15 | `make turnaround` on `release_r3` |
-| partition die | slice 18,250 um2, search 20,350 um2 | 18,058 um2 and 20,040 um2 | `release_r3` |
-| strip outline | 6:1 (5.9 to 6.1), 105,600 um2 | 799.632 x 131.760 um (105,360 um2, 6.07:1) | `release_r3` |
-| routing, DRC, LVS | no violations | clean at all three levels (the top's DRC on 224 of 1,120 windows, as the sign-off command draws them) | `release_r3` |
-| electrical | slew 320 ps, capacitance, fanout | no pin over a limit at any level | `release_r3` |
-| static IR drop | 1% in a partition, 2% at the top | slice 0.41%, search 0.45%, top 1.38% (VDD) | `release_r3` |
-| clock spread at port registers | 5% of the period (47.15 ps) | slice 34.8 ps, search 35.2 ps; top 79.8 ps (SS; the `res_data` registers; open) | `release_r3` |
-| power (workload, TT) | | slice 23.0 mW, search 16.6 mW, top 127.3 mW (108.7 mW of it in the partitions) | `release_r3` |
-| scan chains | 8 per level, each shifting end to end | all pass at every level of both revisions | `make scan_shift` on `release_r3` |
-| flat timing | setup and hold >= 0 across the hierarchy | base: setup -18.4 ps (the top's own miss above), hold +1.1 ps; revision B: the same miss and the search's margin input at -4.5 ps, hold +1.3 ps | `release_r3` |
-| ECO cells (revision B) | 300 per partition, 100 at the top | slice 127 added, 23 removed and 1 resized; search 236 added, 7 removed and 2 resized; top 6 added and 2 resized | `make targets` on `release_r3` |
-| revision B sign-off | SIGNOFF PASS | slice and search pass (setup +21.0 and +20.3 ps, hold +14.5 and +10.2 ps); top fails slack, clocks and record as the base does, and its margin input by 0.3 ps | `release_r3` |
+| coarse-to-zoom turnaround | at most 18 cycles | 15 | `make turnaround` on `release_r4` |
+| partition die | slice 18,250 um2, search 20,350 um2 | 18,058 um2 and 20,040 um2 | `release_r4` |
+| strip outline | 6:1 (5.9 to 6.1), 105,600 um2 | 799.632 x 131.760 um (105,360 um2, 6.07:1) | `release_r4` |
+| routing, DRC, LVS | no violations | partitions clean; top LVS clean, top DRC clean (sign-off draws its windows) | `release_r4` |
+| electrical | slew 320 ps, capacitance, fanout | no pin over a limit at any level | `release_r4` |
+| static IR drop | 1% in a partition, 2% at the top | slice 0.41%, search 0.41%, top 1.38% (VDD) | `release_r4` |
+| clock spread at port registers | 5% of the period (47.15 ps) | slice 33.2 ps, search 48.6 ps (open), top 46.2 ps (SS) | `release_r4` |
+| power (workload, TT) | | slice 23.0 mW, search 16.6 mW, top 127.3 mW | `release_r4` |
+| scan chains | 8 per level, each shifting end to end | base: all pass at every level; revision B: all pass | `make scan_shift` on `release_r4` |
+| flat timing | setup and hold >= 0 across the hierarchy | base: setup -1.1 ps (the slice's own miss), hold -2.9 ps (the top's own misses); revision B not read before this commit | `release_r4` |
+| ECO cells (revision B) | 300 per partition, 100 at the top | slice 127 added, 23 removed, 1 resized; search 236 added, 7 removed, 2 resized; top 6 added, 2 resized (`release_r3`; not read on `release_r4` before this commit) | `make targets` |
+| revision B sign-off | SIGNOFF PASS | slice passes (setup +11.8 ps, hold +14.4 ps); search fails slack, clocks and record as the base does; top: slack open as the base (hold -2.9 ps), clocks met; its full run was still going at this commit | `release_r4` |
 
 Closed:
 
@@ -111,39 +122,36 @@ Closed:
   (the top's tree balances against each view's insertion delay, and the
   slice's and the search's differ by about 90 ps); it was replaced, not
   met.
-- Own checks: turnaround, four-state and scan shift (both revisions) pass
-  on `release_r3`; flat timing passed in both revisions in `release_r2`;
-  `make targets` passes 26 of 29 rows on `release_r3`.
+- The top's tree (`c39e6c8`, `release_r4`): output registers now count as
+  port registers, the output stage's clock gate is delayed on the routed
+  extraction (setup -18.4 to +4.9 ps, port register spread 79.8 ps to
+  within the limit), and the partitions' clock pins settle within +0.1 to
+  +9.2 ps of the top's mean at the tree stage.
+- Repeatable tree stage (`c39e6c8`): the slice's placement and tree stage,
+  run again from `release_r4`'s inputs, gave byte-identical databases, as
+  did four runs of the tree stage from one placement.
+- Own checks: turnaround, four-state and scan shift of the base pass on
+  `release_r4`, and scan shift of revision B; flat timing
+  passed in both revisions in `release_r2`.
 
 Open (figures on `signoff/pending`):
 
-- `bre_top`: the output stage's clock gate and its `res_data` registers
-  (port register spread 79.8 ps, enable setup -18.4 ps in `release_r3`).
-  The tree stage balances the top's registers on placement estimates and
-  balances port registers apart only in the search. The fix in view is to
-  balance the top's port registers apart on global-route estimates, as the
-  search does. An STA trial on `release_r3`'s routed top with three BUFx2
-  ahead of the gate's clock pin (new nets without wires) moved the 128
-  registers 61 ps later and the enable check 49 ps better. A scratch run
-  of the search's procedure at the top stopped in its second round of
-  global routes, so it needs work first; nothing of this is built.
-- `make targets`: `u_slice3`'s registers come +56.0 ps from the top's mean
-  (limit 47.2 ps), so the spread over the partitions' registers is 76.2 ps;
-  the tree stage's pad buffers on the other four pins took their wires off
-  the top's clock nets, so the top's mean fell 32 ps after `u_slice3`'s pin
-  had been aligned, and the alignment does not run again. This is the
-  review table's R9 case (far slices apart). Fix in view (repeat the
-  alignment until it settles), not built.
-- Revision B's margin input (`cfg_peak_margin[1]` into the search): setup
-  -0.3 ps at the top on the search's view and -4.5 ps in flat timing in
-  `release_r3`, +16.6 ps or better in `release_r2`. It moves with the
-  search's build.
-- Repeatable builds: the tree stage gives a different database from the
-  same placement at 4 threads (the tree builder's sink clusters and the
-  mirroring step; `release_r3` record). Only one thread with address
-  randomization off gave the same database twice, in one pair of runs.
-  This is why the search's record and the top's tree move between clean
-  runs.
+- `bre_slice` setup -1.1 ps and `bre_search` hold -16.5 ps, port register
+  spread 48.6 ps and record in `release_r4`, with revision B's search the
+  same. Fixed in the flow after the run (`02b388d`, `0142a88`) and passed
+  by the sign-off command on rebuilds of `release_r4`'s partitions from
+  their touchup or ECO databases in a scratch folder; not yet in a clean
+  run, and the top has not been built on those views.
+- `bre_top` hold -2.9 ps at FF on six snapshot inputs that the hold
+  stage's repair left for lack of setup room; `0142a88` lets the smallest
+  cell cover a real miss, and a repair step on `release_r4`'s top in a
+  scratch folder still left one of them (`skid_data_q[499]`, -0.6 ps in
+  the flow's list). The top's levels item fails while the partitions do.
+- Flat timing of the base fails on the same two misses (setup -1.1 ps in
+  each slice instance, hold -2.9 ps at the top); `make targets` was not
+  read on `release_r4` before this commit.
+- Revision B's top: slack open as the base; the rest of its sign-off was
+  still running at this commit.
 - The flow's repair stages and its own final report load both corners in
   one session, where the divided `axil_clk` takes the slow corner's delays
   at the fast corner too (the report's -241.2 ps of hold on
