@@ -297,9 +297,15 @@ Own checks
        show across the hierarchy, where the top drives those inputs
    * - scan shift, revision B (by hand)
      - pass at all three levels
-   * - flat timing of revision B, ``make targets``
-     - started by hand at 08:36 and 08:39; not read before this record
-       was committed
+   * - ``make targets`` (by hand, 08:39)
+     - FAIL, 27 of 29 rows: the search's port register skew (48.6 ps), and
+       the revision-B top's cell count, whose sign-off report did not exist
+       yet. The partition clock rows pass: ``u_slice3`` +25.0 ps from the
+       top's mean (``release_r3``: +56.0 ps), spread over the partitions'
+       registers 32.4 ps (76.2 ps); revision-B cells: slice 128 added,
+       search 234 added (``runs/release_r4/targets.txt``)
+   * - flat timing of revision B
+     - started by hand at 08:36; not read before this record was committed
 
 What was run in scratch folders
 -------------------------------

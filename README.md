@@ -85,7 +85,7 @@ Targets against the measured results of run `release_r4` (commit `c39e6c8`):
 | power (workload, TT) | | slice 23.0 mW, search 16.6 mW, top 127.3 mW | `release_r4` |
 | scan chains | 8 per level, each shifting end to end | base: all pass at every level; revision B: all pass | `make scan_shift` on `release_r4` |
 | flat timing | setup and hold >= 0 across the hierarchy | base: setup -1.1 ps (the slice's own miss), hold -2.9 ps (the top's own misses); revision B not read before this commit | `release_r4` |
-| ECO cells (revision B) | 300 per partition, 100 at the top | slice 127 added, 23 removed, 1 resized; search 236 added, 7 removed, 2 resized; top 6 added, 2 resized (`release_r3`; not read on `release_r4` before this commit) | `make targets` |
+| ECO cells (revision B) | 300 per partition, 100 at the top | slice 128 added, 23 removed, 2 resized; search 234 added, 7 removed, 2 resized; the top's row not read while its sign-off ran (`release_r3`: 6 added, 2 resized) | `make targets` |
 | revision B sign-off | SIGNOFF PASS | slice passes (setup +11.8 ps, hold +14.4 ps); search fails slack, clocks and record as the base does; top: slack open as the base (hold -2.9 ps), clocks met; its full run was still going at this commit | `release_r4` |
 
 Closed:
@@ -148,8 +148,11 @@ Open (figures on `signoff/pending`):
   scratch folder still left one of them (`skid_data_q[499]`, -0.6 ps in
   the flow's list). The top's levels item fails while the partitions do.
 - Flat timing of the base fails on the same two misses (setup -1.1 ps in
-  each slice instance, hold -2.9 ps at the top); `make targets` was not
-  read on `release_r4` before this commit.
+  each slice instance, hold -2.9 ps at the top). `make targets` passes 27 of 29 rows on
+  `release_r4`: the search's port register skew (48.6 ps) fails, and the
+  revision-B top's cell count was not read while its sign-off ran. Its
+  partition clock rows pass now (`u_slice3` +25.0 ps, was +56.0 ps; the
+  spread over the partitions' registers 32.4 ps, was 76.2 ps).
 - Revision B's top: slack open as the base; the rest of its sign-off was
   still running at this commit.
 - The flow's repair stages and its own final report load both corners in
