@@ -77,9 +77,11 @@ Timeline
      - ``SIGNOFF FAIL bre_top (not signed off): 25 passed; failed: clocks,
        levels, record; open: slack``
    * - revision B's top, built and signed off (by hand)
-     - built 08:25; sign-off running at this record's commit
-     - slack open (the same six inputs), clocks failing on the stale
-       pending row alone; the margin input of ``release_r3`` passes
+     - built 08:25, signed off 09:05
+     - ``SIGNOFF FAIL bre_top-revb (not signed off): 26 passed; failed:
+       clocks, levels, record; open: slack``: the same six inputs' hold,
+       the stale pending rows, and levels on the search's revision B; the
+       margin input of ``release_r3`` passes (flat setup +4.8 ps)
 
 Repeatability
 -------------
@@ -297,15 +299,17 @@ Own checks
        show across the hierarchy, where the top drives those inputs
    * - scan shift, revision B (by hand)
      - pass at all three levels
-   * - ``make targets`` (by hand, 08:39)
-     - FAIL, 27 of 29 rows: the search's port register skew (48.6 ps), and
-       the revision-B top's cell count, whose sign-off report did not exist
-       yet. The partition clock rows pass: ``u_slice3`` +25.0 ps from the
+   * - ``make targets`` (by hand, 08:39, and again at 09:05 once revision
+       B's top was signed off)
+     - FAIL, 28 of 29 rows: the search's port register skew (48.6 ps); at
+       08:39 the revision-B top's cell count could not be read yet. The
+       partition clock rows pass: ``u_slice3`` +25.0 ps from the
        top's mean (``release_r3``: +56.0 ps), spread over the partitions'
        registers 32.4 ps (76.2 ps); revision-B cells: slice 128 added,
-       search 234 added (``runs/release_r4/targets.txt``)
-   * - flat timing of revision B
-     - started by hand at 08:36; not read before this record was committed
+       search 234, top 17 (``runs/release_r4/targets.txt``)
+   * - flat timing of revision B (by hand, 08:36)
+     - FAIL in 2 of 4 sessions: setup +4.8 ps, hold -2.9 ps at FF and
+       -2.7 ps in shift (the top's own misses)
 
 What was run in scratch folders
 -------------------------------

@@ -37,8 +37,9 @@ partitions are not signed off; revision B's margin input, -0.3 ps in
 `SIGNOFF FAIL bre_top (not signed off): 25 passed; failed: clocks, levels,
 record; open: slack`: clocks and record fail only on their pending rows
 from `release_r3`, under which nothing failed any more (removed since),
-levels on the partitions' runs. Revision B's top reads the same slack and
-clocks; its sign-off was still running at this commit.
+levels on the partitions' runs. Revision B's top gives the same (`SIGNOFF
+FAIL bre_top-revb (not signed off): 26 passed; failed: clocks, levels,
+record; open: slack`, levels on the search's revision B).
 
 Both partitions failed, on causes the run showed and the flow did not
 see: the slice by 1.1 ps of setup (`SIGNOFF FAIL bre_slice (not signed
@@ -84,9 +85,9 @@ Targets against the measured results of run `release_r4` (commit `c39e6c8`):
 | clock spread at port registers | 5% of the period (47.15 ps) | slice 33.2 ps, search 48.6 ps (open), top 46.2 ps (SS) | `release_r4` |
 | power (workload, TT) | | slice 23.0 mW, search 16.6 mW, top 127.3 mW | `release_r4` |
 | scan chains | 8 per level, each shifting end to end | base: all pass at every level; revision B: all pass | `make scan_shift` on `release_r4` |
-| flat timing | setup and hold >= 0 across the hierarchy | base: setup -1.1 ps (the slice's own miss), hold -2.9 ps (the top's own misses); revision B not read before this commit | `release_r4` |
-| ECO cells (revision B) | 300 per partition, 100 at the top | slice 128 added, 23 removed, 2 resized; search 234 added, 7 removed, 2 resized; the top's row not read while its sign-off ran (`release_r3`: 6 added, 2 resized) | `make targets` |
-| revision B sign-off | SIGNOFF PASS | slice passes (setup +11.8 ps, hold +14.4 ps); search fails slack, clocks and record as the base does; top: slack open as the base (hold -2.9 ps), clocks met; its full run was still going at this commit | `release_r4` |
+| flat timing | setup and hold >= 0 across the hierarchy | base: setup -1.1 ps (the slice's own miss), hold -2.9 ps (the top's own misses); revision B: setup +4.8 ps, the same hold miss | `release_r4` |
+| ECO cells (revision B) | 300 per partition, 100 at the top | slice 128 added, 23 removed, 2 resized; search 234 added, 7 removed, 2 resized; top 17 added | `make targets` |
+| revision B sign-off | SIGNOFF PASS | slice passes (setup +11.8 ps, hold +14.4 ps); search fails slack, clocks and record as the base does; top fails levels and is open on the same hold miss as the base; its margin input passes | `release_r4` |
 
 Closed:
 
@@ -148,13 +149,11 @@ Open (figures on `signoff/pending`):
   scratch folder still left one of them (`skid_data_q[499]`, -0.6 ps in
   the flow's list). The top's levels item fails while the partitions do.
 - Flat timing of the base fails on the same two misses (setup -1.1 ps in
-  each slice instance, hold -2.9 ps at the top). `make targets` passes 27 of 29 rows on
-  `release_r4`: the search's port register skew (48.6 ps) fails, and the
-  revision-B top's cell count was not read while its sign-off ran. Its
+  each slice instance, hold -2.9 ps at the top; revision B the hold miss alone). `make targets`
+  passes 28 of 29 rows on `release_r4`: the search's port register skew
+  (48.6 ps) fails. Its
   partition clock rows pass now (`u_slice3` +25.0 ps, was +56.0 ps; the
   spread over the partitions' registers 32.4 ps, was 76.2 ps).
-- Revision B's top: slack open as the base; the rest of its sign-off was
-  still running at this commit.
 - The flow's repair stages and its own final report load both corners in
   one session, where the divided `axil_clk` takes the slow corner's delays
   at the fast corner too (the report's -241.2 ps of hold on
