@@ -450,13 +450,16 @@ dict for {name slack} $worst {
   }
   if {$setup < 3 * $covered + 10} {
     # A real miss that the smallest cell covers takes that cell alone,
-    # without the margin, where setup allows twice its delay: the smallest
-    # cell is about twice as slow at SS as at FF (HB1xp67_ASAP7_75t_R, 13
-    # and 26 ps into 1.4 fF at 10 ps of slew, in the kit's Liberty). In
-    # release_r4 six snapshot inputs were left at -2.9 ps of hold at the top
-    # with 55 to 59 ps of setup, under the 61 ps that the full margin asked.
+    # without the margin, where setup allows twice its listed delay and 5 ps:
+    # the smallest cell is about twice as slow at SS as at FF
+    # (HB1xp67_ASAP7_75t_R, 13 and 26 ps into 1.4 fF at 10 ps of slew, in
+    # the kit's Liberty), so 39 ps of setup keeps 13 ps after its SS delay.
+    # In release_r4 six snapshot inputs were left at -2.9 ps of hold at the
+    # top with 55 to 59 ps of setup, under the 61 ps that the full margin
+    # asked; with 10 ps in place of 5, a repair trial on its database still
+    # left skid_data_q[499] (-0.6 ps at 39.8 ps of setup).
     lassign [lindex $hold_cells 0] small_cell small_delay
-    if {$slack < 0 && $small_delay >= -$slack && $setup >= 2 * $small_delay + 10} {
+    if {$slack < 0 && $small_delay >= -$slack && $setup >= 2 * $small_delay + 5} {
       set cells [list $small_cell]
     } else {
       dict set skipped $name "setup slack $setup ps"
