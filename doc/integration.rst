@@ -198,6 +198,12 @@ asserted alone:
   holds the AXI4-Lite ready and valid outputs at 0, while the core keeps
   running and sees ``CONTROL`` at its reset value until the reset ends.
 
+``axil_rst_n`` is the AXI4-Lite port's ARESETn: the master must be reset with
+it, as AXI4 requires, since a transaction under way when it falls gets no
+response. A core reset can cut a record short without ``res_last``: the result
+consumer must be reset with ``rst_n``, or drop the record in progress when
+``rst_n`` falls.
+
 The divider runs while either domain is out of reset, so a reset of one
 domain never changes the other's clock. After the pin rises, ``snap_ready``
 may rise at ``clk`` edge 6 or 7 and the AXI4-Lite ready outputs at edge 5 to

@@ -160,9 +160,15 @@ Streams
 ``snap_*`` and ``res_*`` follow the usual valid/ready rules. A beat transfers in
 a cycle in which both valid and ready are 1. The block never makes
 ``res_valid`` depend on ``res_ready``, and once it raises ``res_valid`` it
-holds it and ``res_data`` and ``res_last`` steady until the beat transfers.
+holds it and ``res_data`` and ``res_last`` steady until the beat transfers,
+except that a core reset drops ``res_valid`` and can cut a record
+(specification, Core reset).
 ``snap_ready`` may change whatever ``snap_valid`` does, and the source may hold
-or drop a beat that was not taken.
+or drop a beat that was not taken. The input takes one beat per cycle. A beat
+waits in the input buffer while it is beat 0 and the ring is full, and until
+four cycles after the previous beat to its slice, which only a snapshot
+discarded on beat 0, 1 or 2 causes. ``snap_ready`` falls once the buffer holds
+two beats.
 
 AXI4-Lite
 ~~~~~~~~~
@@ -176,17 +182,23 @@ interconnect on ``clk`` samples and drives it in cycles in which
   and data may come in either order or together. The write takes effect at
   the first ``axil_clk`` edge after both have been taken, so the new value and
   ``bvalid`` appear one ``axil_clk`` cycle after the later handshake.
+  ``snap_ready`` follows a new ``CONTROL.enable`` from the ``clk`` edge after
+  the later handshake, one ``clk`` cycle before the register holds it, and
+  ``peak_margin`` reaches the search with the register.
   ``awready`` and ``wready`` rise again with the edge at which the response is
   taken, so with ``bready`` held at 1 a write completes every 3 ``axil_clk``
   cycles.
 * ``arready`` is 1 while ``rvalid`` is 0. ``rvalid`` rises with the edge at
   which the address is taken, and ``rdata`` holds the value that the register
-  had in the cycle of that handshake. ``arready`` rises again with the edge at
+  had in the ``clk`` cycle that ends at that handshake's edge. ``arready`` rises again with the edge at
   which the data is taken, so with ``rready`` held at 1 a read completes every
   2 ``axil_clk`` cycles.
 * All ready outputs are 0 while the AXI4-Lite domain is in reset. The cycle in
   which they rise after a reset is given in the specification (Resets,
   Minimum lengths).
+* ``axil_rst_n`` is the port's ARESETn: the AXI4-Lite master must be reset
+  with it, as AXI4 requires, and a transaction under way when it falls gets
+  no response.
 * A read and a write to one register that take effect in the same
   ``axil_clk`` cycle: the read returns the value from before the write.
 * ``wstrb`` selects the bytes written. Writes to read-only registers are
@@ -243,7 +255,13 @@ Unused bits read 0 and ignore writes. ``CONTROL`` is reset by ``axil_rst_n``.
 ``STATUS`` bits 1 and 24:16 and the three counters belong to the core domain and
 are reset by ``rst_n``. ``SNAPSHOTS`` counts a snapshot when its fourth beat is
 accepted with ``snap_last``, ``DISCARDS`` when a snapshot is discarded and
-``RECORDS`` when the last beat of a record transfers.
+``RECORDS`` when the last beat of a record transfers. The counts change when
+the counted beat leaves the input buffer or crosses the strip:
+``SNAPSHOTS`` at the first ``clk`` edge after the fourth beat transfers,
+``DISCARDS`` at the first ``clk`` edge after the beat that ends the discarded
+snapshot leaves the input buffer (later than its transfer by as long as it or a
+beat 0 ahead of it waits there), and ``RECORDS`` and the ``STATUS`` count at
+the third ``clk`` edge after a record's last beat transfers.
 
 
 Where requests meet

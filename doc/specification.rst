@@ -251,8 +251,10 @@ counter counts it. Two cases exist:
   beat up to and including the next one with ``snap_last`` is accepted and
   dropped.
 
-So after a core reset in mid-snapshot the block loses at most the broken
-snapshot and aligns again at the next snapshot boundary.
+A core reset loses every snapshot of which the port took a beat before it
+closed. The rest of a snapshot that the reset cut is discarded, and the block
+aligns again at the source's next snapshot boundary. Slots start at 0 after a
+core reset.
 
 A slot stays in use from its first beat until the slices have read it. A beat
 that finds the ring full waits (``snap_ready`` is 0) and is not lost.
@@ -454,16 +456,23 @@ Core reset (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The synchronized core reset travels through a reset pipeline of flops in the
-top to the partitions, which register it once more. Every core register that
-holds state (valid bits, counters, pointers, state machines) is reset, and the
-top's own core logic taps the pipeline so that it leaves reset in the same
-cycle as the partitions. A core reset alone:
+top. The top's core logic and the search, which registers its pin once more,
+take it from the pipeline's third stage. The slices take it from their banks, one
+stage ahead of them, so they enter and leave reset one cycle earlier, which is
+safe because their inputs come from bank, relay and zoom registers that are
+held in reset until the rest of the core leaves it. Every core register that
+holds state (valid bits, counters, pointers, state machines) is reset. A core
+reset alone:
 
 * empties the snapshot ring, the slices, the search and the result ring, so
   snapshots and records in flight are lost,
 * sets the snapshot, discard and record counters to 0,
 * holds ``snap_ready`` and ``res_valid`` at 0,
 * leaves the AXI4-Lite registers and ``axil_phase`` running.
+
+A core reset can cut a record short, without ``res_last``; the first beat
+after it is a header. The result consumer must be reset with ``rst_n``, or
+drop the record in progress when ``rst_n`` falls.
 
 AXI4-Lite reset (``axil_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -529,10 +538,11 @@ rising ``clk`` edge after the rise.
      - 5 to 6
 
 Apart from the sampling edge the core latency is fixed. Edges 1 and 2 pass the
-synchronizer, edges 3 and 4 the two reset pipeline stages, and edge 5 the
-partition input register and the matching register of the top. At edge 6
-every core register leaves reset in the same cycle, and ``snap_ready`` is held
-at 0 until then, because it is gated by every stage of the synchronizer and
+synchronizer, edges 3 and 4 the two reset pipeline stages (the slices' bank
+stage at edge 4), and edge 5 the search's input register and the matching
+register of the top. The slice registers leave reset at edge 5 and every other
+core register at edge 6, and they take a falling pin at the same edges.
+``snap_ready`` is held at 0 until edge 6, because it is gated by every stage of the synchronizer and
 the reset pipeline. ``res_valid`` sits at the far end of the strip and takes a
 copy of that gate through two more flops, so it closes two cycles after
 ``snap_ready`` (after edge 4 or 5) and may rise two cycles later.

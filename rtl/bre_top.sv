@@ -63,8 +63,10 @@ module bre_top #(
         .sync_rst_n (axil_sync_rst_n)
     );
 
-    // The partitions register rst_n once more inside. The top logic takes the
-    // same extra stage here so that it leaves reset in the same cycle.
+    // The top's core logic and the search (which registers its rst_n pin once
+    // more) take the third stage. The slices take the second, from their
+    // banks, and leave reset a cycle earlier; their inputs come from bank,
+    // relay and zoom registers held in reset until the third stage releases.
     always_ff @(posedge clk) begin
         rst_pipe_west_q <= core_sync_rst_n;
         rst_pipe_channel_q <= rst_pipe_west_q;

@@ -29,7 +29,8 @@ module bre_top_result_out (
     assign res_valid = valid_q & ports_live;
 
     // The search's last flag is unknown until its own reset has acted, which
-    // is two cycles after this stage's, so the port shows it only with valid.
+    // is at the same edge as this stage's, so the port shows it only with
+    // valid.
     assign res_last = last_q & res_valid;
 
     assign out_free = !res_valid | res_ready;
