@@ -359,22 +359,11 @@ every chain of every level, the top's full chains included, and passed on
 Open items
 ----------
 
-The partitions were signed off, both revisions, in two clean runs
-(``release_r2`` and ``release_r3``); the top was signed off in
-``route_r9``. In ``release_r4`` the top's setup and clock items pass (the
-output stage's gate and ``u_slice3``'s clock of ``release_r3`` are mended),
-but the top misses hold by 2.9 ps at FF on six snapshot inputs, the slice
-misses setup by 1.1 ps inside a lane, and the search misses hold by
-16.5 ps on its scan inputs and its port register spread by 1.5 ps. The
-flow fixes for all of these are committed after ``release_r4`` and were
-passed by the sign-off command on scratch rebuilds of the partitions, not
-yet in a clean run. An integrator taking ``release_r4``'s views should
-treat the snapshot inputs' hold and the search's scan inputs as open.
+In ``release_r5`` every level of the base and both revision-B partitions
+were signed off (``SIGNOFF PASS``), and flat timing across the hierarchy
+passes (setup +8.6 ps, hold +6.7 ps). Revision B's top was built and
+its flat timing passes (setup +8.6 ps, hold +10.1 ps), but its sign-off had
+not finished when the run was recorded, so it is not signed off. The smallest
+margins are the search's hold (+4.8 ps at FF inside the block) and
+revision B's search ECO (294 cells of the 300 allowed).
 ``signoff/pending`` holds each open row with its figure.
-
-* The flow's own timing report of the top, with both corners in one
-  session, shows the divided clock with the slow corner's delays at the
-  fast corner; its hold figures on ``axil_clk`` paths are not the
-  sign-off's.
-* The top's own timing view has no checks on the AXI4-Lite inputs, which
-  are timed from the SDC.

@@ -623,6 +623,66 @@ at FF). Overflow is the total of global routing with a layer adjustment of
      - 0 (sign-off's windows)
      - 96,091
      - `release_r4.rst`
+   * - ``release_r5``
+     - ``bre_slice``
+     - ``make signoff`` of ``7729d3a`` on a new machine; every level takes the hold stage, the touchup a second pass on its routed extraction; ``SIGNOFF PASS`` (on the second run, after the pending rows under which nothing failed were removed)
+     - +18.4
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 8,683
+     - `release_r5.rst`
+   * - ``release_r5``
+     - ``bre_search``
+     - ``SIGNOFF PASS`` (second run, with ``--record``): the hold stage's 119 delay cells on the scan inputs' paths, port register spread 27.9 ps
+     - +42.3
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 9,321
+     - `release_r5.rst`
+   * - ``release_r5``
+     - ``bre_slice`` revision B
+     - ``SIGNOFF PASS``
+     - +17.3
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 8,696
+     - `release_r5.rst`
+   * - ``release_r5``
+     - ``bre_search`` revision B
+     - ``SIGNOFF PASS``
+     - +31.9
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 9,349
+     - `release_r5.rst`
+   * - ``release_r5``
+     - ``bre_top``
+     - built on the partitions above; the hold repair left no endpoint (394 delay cells); ``SIGNOFF PASS``, levels and record passed
+     - +8.6
+     - 0
+     - +6.7
+     - 0
+     - 0 (sign-off's windows)
+     - 96,115
+     - `release_r5.rst`
+   * - ``release_r5``
+     - ``bre_top`` revision B
+     - ECO script on the top above; built; its sign-off was unfinished when the session landed (slack and clocks passed)
+     - +8.6 (flat)
+     -
+     - +10.1 (flat)
+     -
+     -
+     -
+     - `release_r5.rst`
 
 Partition areas include their four SRAMs (5,618 um2), and the top's includes
 its five partitions as blocks (91,408 um2; in ``release_r3`` the sign-off

@@ -2,18 +2,18 @@ name,figure,value
 bre_search,bench_snapshot_cycles,529
 bre_search,bench_steady_end_ns,31984.7
 bre_search,bench_steady_start_ns,4049.2
-bre_search,cell_area_um2,3691.25
+bre_search,cell_area_um2,3702.96
 bre_search,core_area_um2,18934.9
 bre_search,die_area_um2,20039.7
 bre_search,excepted_endpoints,0
 bre_search,exceptions,1
-bre_search,hold_slack_ns,0.010192
+bre_search,hold_slack_ns,0.004781
 bre_search,period_ns,0.943
-bre_search,power_mw,16.5902
-bre_search,setup_slack_ns,0.020353
+bre_search,power_mw,16.6013
+bre_search,setup_slack_ns,0.04231
 bre_search,synth_cells,14542
 bre_search,timed_endpoints,18782
-bre_search,wire_length_um,204774
+bre_search,wire_length_um,205864
 bre_search-revb,bench_snapshot_cycles,529
 bre_search-revb,bench_steady_end_ns,31984.7
 bre_search-revb,bench_steady_start_ns,4049.2

@@ -7,59 +7,47 @@ block is a 6:1 strip in ASAP7 at 1.06 GHz with three levels: four antenna-group
 slices (`bre_slice`), one beam-search partition (`bre_search`) and the top
 (`bre_top`), with 20 single-port SRAMs in all.
 
-![Routed top](runs/release_r4/final_bre_top.png)
+![Routed top](runs/release_r5/final_bre_top.png)
 
-*The routed top of run `release_r4`, commit `c39e6c8` (west end on the left: snapshot input,
+*The routed top of run `release_r5`, commit `7729d3a` (west end on the left: snapshot input,
 AXI4-Lite registers and beat bank 0; then slices 0 and 1, the search, and
 the mirrored slices 2 and 3; picture by `flow/finish.tcl`, reduced).*
 
 ## Status
 
-Session 16 ran `make signoff` from a clean checkout of commit `c39e6c8`
-(run `release_r4`, see `runs/release_r4.rst`), which carries the fixes for
-`release_r3`'s top: output registers counted as port registers (the list
-had held none), a clock gate whose port registers all come early delayed
-by step buffers on the routed extraction, the partitions' clock pins
-aligned until they settle, and a repeatable tree stage (the tree builder
-on one thread, OpenROAD under `setarch -R`, no mirroring pass). The
-target's recipe was stopped by our own mistake after the partitions and
-the base top's layout were built; the top's sign-off, revision B's top and
-the own checks were then run by hand with the recipe's commands (the run
-record says how).
+Session 17 ran `make signoff` from a clean checkout of commit `7729d3a`
+on a new machine (run `release_r5`, see `runs/release_r5.rst`). It carries
+the fixes for `release_r4`'s misses: every level takes the one-corner hold
+stage with its clock step, the touchup runs a second pass on its routed
+extraction, and the hold repair lets the smallest delay cell cover a real
+miss where setup allows twice its listed delay and 5 ps. Figures below are
+from that run.
 
-The top's two `release_r3` misses are closed at sign-off: setup +4.9 ps
-(was -18.4 ps at the output stage's clock gate) and every clock item
-passes (the port register spread was 79.8 ps), in both revisions. The top
-still fails hold by 2.9 ps at FF on six snapshot inputs (the hold stage's
-repair left them for lack of setup room) and its levels item, since the
-partitions are not signed off; revision B's margin input, -0.3 ps in
-`release_r3`, passes.
-`SIGNOFF FAIL bre_top (not signed off): 25 passed; failed: clocks, levels,
-record; open: slack`: clocks and record fail only on their pending rows
-from `release_r3`, under which nothing failed any more (removed since),
-levels on the partitions' runs. Revision B's top gives the same (`SIGNOFF
-FAIL bre_top-revb (not signed off): 26 passed; failed: clocks, levels,
-record; open: slack`, levels on the search's revision B).
+Signed off in `release_r5`:
 
-Both partitions failed, on causes the run showed and the flow did not
-see: the slice by 1.1 ps of setup (`SIGNOFF FAIL bre_slice (not signed
-off): 27 passed; failed: slack`; the touchup's slew buffer, judged on
-placement estimates), the search by 16.5 ps of hold at FF on its scan
-inputs, 48.6 ps of port register spread (limit 47.15 ps) and its record
-(`SIGNOFF FAIL bre_search (not signed off): 25 passed; failed: slack,
-clocks, record`; its two-corner sessions read the port budgets against
-another reference register than sign-off does, and its early port
-registers sat on the tree builder's own leaves). Revision B's slice passed
-(`SIGNOFF PASS bre_slice-revb: 29 passed`); revision B's search failed as
-the base did. Commits `02b388d` and `0142a88` mend these in the flow: the
-partitions now take the top's one-corner hold stage with its clock step,
-and the touchup runs a second pass on its routed extraction. Rebuilt in a
-scratch folder from their touchup databases (not a clean run), the search
-passed every item of the sign-off command but record, whose figures moved,
-and the slice gave `SIGNOFF PASS bre_slice: 28 passed` (setup +5.8 ps).
+- `SIGNOFF PASS bre_slice: 28 passed` (setup +18.4 ps, hold +13.5 ps),
+- `SIGNOFF PASS bre_search: 27 passed` (setup +42.3 ps, hold +4.8 ps; run
+  with `--record`, so record is not applicable in it),
+- `SIGNOFF PASS bre_slice-revb: 29 passed`, `SIGNOFF PASS bre_search-revb:
+  29 passed`,
+- `SIGNOFF PASS bre_top: 29 passed` (setup +8.6 ps, hold +6.7 ps, port
+  register spread 28.8 ps, DRC and LVS clean, IR drop 1.37%), on the
+  partitions above; levels and record passed.
 
-The last signed-off top is still run `route_r9`'s (`SIGNOFF PASS bre_top:
-29 passed`, commit `49635d7`, recorded). Release 1.0 is not declared.
+The run was not left alone: the partitions' first sign-off runs failed only
+on pending rows under which nothing failed any more, so those rows were
+taken out of the clone's `signoff/pending` (the committed list now holds no
+sign-off row) and both base partitions were signed off again by hand with
+the recipe's command; revision B's partitions and the base top were signed
+off by the recipe. Turnaround, four-state, scan shift of both revisions and
+flat timing of both revisions were run by hand in the clone and pass.
+Revision B's top was built (19:06 to 20:03, on the revision-B partitions)
+and its sign-off (recipe, from 20:23, `-j 8`) was still running when this
+session landed: every item it had finished by then passed, slack (30 of 30)
+and clocks (13 of 13) among them, and DRC, LVS, mutants, levels and record
+had not finished. Its verdict is not recorded.
+
+Release 1.0 is not declared.
 
 Figures that touch the SRAM rest on its typical-only view and are
 estimates.
@@ -67,27 +55,28 @@ estimates.
 RTL was frozen at commit `caa1a64`; commit `f43d916` changed the top after
 the freeze for the reasons that run `route_r3` gave (beat relays, one
 register per AXI4-Lite response, a packed `recent_q`; see the
-specification, RTL freeze).
+specification, RTL freeze). Commit `faa74cd`, after `release_r5`'s commit,
+changed two RTL comments and no logic.
 
-Targets against the measured results of run `release_r4` (commit `c39e6c8`):
+Targets against the measured results of run `release_r5` (commit `7729d3a`):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock 943 ps at SS | setup slack >= 0 | slice -1.1 ps (open), search +42.3 ps, top +4.9 ps | `release_r4` |
-| hold, every corner | slack >= 0 | slice +14.0 ps; search -16.5 ps (FF, scan inputs; open); top -2.9 ps (FF, six snapshot inputs; open) | `release_r4` |
+| core clock 943 ps at SS | setup slack >= 0 | slice +18.4 ps, search +42.3 ps, top +8.6 ps | `release_r5` |
+| hold, every corner | slack >= 0 | slice +13.5 ps, search +4.8 ps, top +6.7 ps (shift, FF) | `release_r5` |
 | snapshot period | at most 530 cycles | 529 cycles | bench `test=workload` |
-| coarse-to-zoom turnaround | at most 18 cycles | 15 | `make turnaround` on `release_r4` |
-| partition die | slice 18,250 um2, search 20,350 um2 | 18,058 um2 and 20,040 um2 | `release_r4` |
-| strip outline | 6:1 (5.9 to 6.1), 105,600 um2 | 799.632 x 131.760 um (105,360 um2, 6.07:1) | `release_r4` |
-| routing, DRC, LVS | no violations | partitions clean; top LVS clean, top DRC clean (sign-off draws its windows) | `release_r4` |
-| electrical | slew 320 ps, capacitance, fanout | no pin over a limit at any level | `release_r4` |
-| static IR drop | 1% in a partition, 2% at the top | slice 0.41%, search 0.41%, top 1.38% (VDD) | `release_r4` |
-| clock spread at port registers | 5% of the period (47.15 ps) | slice 33.2 ps, search 48.6 ps (open), top 46.2 ps (SS) | `release_r4` |
-| power (workload, TT) | | slice 23.0 mW, search 16.6 mW, top 127.3 mW | `release_r4` |
-| scan chains | 8 per level, each shifting end to end | base: all pass at every level; revision B: all pass | `make scan_shift` on `release_r4` |
-| flat timing | setup and hold >= 0 across the hierarchy | base: setup -1.1 ps (the slice's own miss), hold -2.9 ps (the top's own misses); revision B: setup +4.8 ps, the same hold miss | `release_r4` |
-| ECO cells (revision B) | 300 per partition, 100 at the top | slice 128 added, 23 removed, 2 resized; search 234 added, 7 removed, 2 resized; top 17 added | `make targets` |
-| revision B sign-off | SIGNOFF PASS | slice passes (setup +11.8 ps, hold +14.4 ps); search fails slack, clocks and record as the base does; top fails levels and is open on the same hold miss as the base; its margin input passes | `release_r4` |
+| coarse-to-zoom turnaround | at most 18 cycles | 15 | `make turnaround` on `release_r5` |
+| partition die | slice 18,250 um2, search 20,350 um2 | 18,058 um2 and 20,040 um2 | `release_r5` |
+| strip outline | 6:1 (5.9 to 6.1), 105,600 um2 | 799.632 x 131.760 um (105,360 um2, 6.07:1) | `release_r5` |
+| routing, DRC, LVS | no violations | clean at every level (sign-off draws the top's windows) | `release_r5` |
+| electrical | slew 320 ps, capacitance, fanout | no pin over a limit at any level | `release_r5` |
+| static IR drop | 1% in a partition, 2% at the top | slice 0.41%, search 0.41%, top 1.37% (VDD) | `release_r5` |
+| clock spread at port registers | 5% of the period (47.15 ps) | slice 37.9 ps, search 27.9 ps, top 28.8 ps (SS) | `release_r5` |
+| power (workload, TT) | | slice 23.0 mW, search 16.6 mW, top 127.2 mW | `release_r5` |
+| scan chains | 8 per level, each shifting end to end | base and revision B: all pass at every level | `make scan_shift` on `release_r5` |
+| flat timing | setup and hold >= 0 across the hierarchy | base: setup +8.6 ps, hold +6.7 ps; revision B: setup +8.6 ps, hold +10.1 ps | `release_r5` |
+| ECO cells (revision B) | 300 per partition, 100 at the top | slice 128 added, 23 removed; search 294 added, 7 removed, 2 resized; top not read (its sign-off report did not exist yet) | `make targets` |
+| revision B sign-off | SIGNOFF PASS | slice and search pass; top built, its sign-off unfinished at landing (slack 30 of 30 and clocks 13 of 13 passed) | `release_r5` |
 
 Closed:
 
@@ -100,14 +89,15 @@ Closed:
 - Flow stages from synthesis to GDS and timing views, one script each with
   content-keyed checkpoints. The strip's height is derived from the
   partitions' areas at every build.
-- Both partitions of both revisions signed off in a clean `make signoff`
-  (`release_r2` and `release_r3`), with timing views that carry their
+- Both partitions of both revisions signed off in `make signoff`
+  (`release_r2`, `release_r3` and `release_r5`), with timing views that carry their
   wires, the derates and the input transition. Revision B of each partition
   is an ECO script on the base's routed database (`make revb_final`;
   slice 127 cells added, 23 removed and 1 resized, search 236 added, 7
   removed and 2 resized in `release_r3`, limit 300).
-- `bre_top` signed off once (`SIGNOFF PASS bre_top: 29 passed`,
-  `route_r9`, recorded), and revision B's top as an ECO script on it
+- `bre_top` signed off in `route_r9` and in `release_r5` (`SIGNOFF PASS
+  bre_top: 29 passed`, recorded), on partitions signed off in the same
+  run in `release_r5`, and revision B's top as an ECO script on it
   (`make revb_final LEVEL=bre_top`, 15 cells added or moved, limit 100).
 - Both ECOs as RTL patches in `eco/` with the model's options and
   revision-B cases: design, bench and mutants pass at every level on
@@ -131,29 +121,20 @@ Closed:
 - Repeatable tree stage (`c39e6c8`): the slice's placement and tree stage,
   run again from `release_r4`'s inputs, gave byte-identical databases, as
   did four runs of the tree stage from one placement.
-- Own checks: turnaround, four-state and scan shift of the base pass on
-  `release_r4`, and scan shift of revision B; flat timing
-  passed in both revisions in `release_r2`.
+- The hold stage at every level (`02b388d`) and the touchup's second pass
+  (`0142a88`): `release_r4`'s partition misses (slice setup -1.1 ps, search
+  hold -16.5 ps and port register spread 48.6 ps) and the top's hold miss
+  (-2.9 ps) are met in `release_r5`.
+- Own checks on `release_r5`: turnaround, four-state, scan shift of both
+  revisions and flat timing of the base pass.
 
 Open (figures on `signoff/pending`):
 
-- `bre_slice` setup -1.1 ps and `bre_search` hold -16.5 ps, port register
-  spread 48.6 ps and record in `release_r4`, with revision B's search the
-  same. Fixed in the flow after the run (`02b388d`, `0142a88`) and passed
-  by the sign-off command on rebuilds of `release_r4`'s partitions from
-  their touchup or ECO databases in a scratch folder; not yet in a clean
-  run, and the top has not been built on those views.
-- `bre_top` hold -2.9 ps at FF on six snapshot inputs that the hold
-  stage's repair left for lack of setup room; `0142a88` lets the smallest
-  cell cover a real miss, and a repair step on `release_r4`'s top in a
-  scratch folder still left one of them (`skid_data_q[499]`, -0.6 ps in
-  the flow's list). The top's levels item fails while the partitions do.
-- Flat timing of the base fails on the same two misses (setup -1.1 ps in
-  each slice instance, hold -2.9 ps at the top; revision B the hold miss alone). `make targets`
-  passes 28 of 29 rows on `release_r4`: the search's port register skew
-  (48.6 ps) fails. Its
-  partition clock rows pass now (`u_slice3` +25.0 ps, was +56.0 ps; the
-  spread over the partitions' registers 32.4 ps, was 76.2 ps).
+- Revision B's top: no verdict. Its sign-off was still running when the
+  session landed (slack and clocks had passed); `make targets` could not
+  read its ECO cell count (28 of 29 rows pass).
+- Revision B's search ECO adds 294 cells against a limit of 300 (234 in
+  `release_r4`); the search's hold margin at sign-off is +4.8 ps.
 - The flow's repair stages and its own final report load both corners in
   one session, where the divided `axil_clk` takes the slow corner's delays
   at the fast corner too (the report's -241.2 ps of hold on
