@@ -88,8 +88,8 @@ Timeline
      - ``SIGNOFF PASS bre_top: 29 passed``
    * - revision B's top, built and signed off (recipe)
      - built 20:03; sign-off from 20:23, unfinished at landing
-     - slack 30 of 30, clocks 13 of 13 and every other item finished by
-       20:31 passed; DRC, LVS, mutants, levels and record had not finished,
+     - slack 30 of 30, clocks 13 of 13, LVS, mutants and every other item
+       finished by 20:46 passed; DRC, levels and record had not finished,
        and the verdict is not recorded
 
 Partitions

@@ -44,8 +44,8 @@ flat timing of both revisions were run by hand in the clone and pass.
 Revision B's top was built (19:06 to 20:03, on the revision-B partitions)
 and its sign-off (recipe, from 20:23, `-j 8`) was still running when this
 session landed: every item it had finished by then passed, slack (30 of 30)
-and clocks (13 of 13) among them, and DRC, LVS, mutants, levels and record
-had not finished. Its verdict is not recorded.
+clocks (13 of 13), LVS and mutants among them (as read at 20:46), and DRC,
+levels and record had not finished. Its verdict is not recorded.
 
 Release 1.0 is not declared.
 
